@@ -21,12 +21,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# leaves below the taps, with the nets behind the clock gates as subtrees balanced to their tap's, and
-# axi_clk's own tree. The trunk and tree nets drive no register, so the tree builder starts at the taps.
+# ungated flip-flops behind a buffer of their own under each tap and at the axi_clk pin
+set axi_root [[$block findBTerm axi_clk] getNet]
+set ungated [buffer_ungated_registers [concat $taps [list $axi_root]] BUFx4_ASAP7_75t_SL]
+
+# The tree builder gets every net below the spine by name. Left to find them itself, it buffers the spine's
+# branches again and pads whole branches with chains of delay buffers to match the clock gates.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_enable
-hang_macro_clocks $unhooked $macro_clock_levels_up
+set roots [concat $taps $ungated [gated_clock_nets] [list $axi_root]]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_enable \
+  -clk_nets [join [lmap net $roots { $net getName }]]
+hang_macro_clocks $unhooked
 set_propagated_clock [all_clocks]
+
+# branches balanced at their gate, clk's first. The steps are buffers of the tree's own flavour, so that they
+# keep their share of the insertion at both corners.
+set branch_delay_buffer BUFx4_ASAP7_75t_SL
+foreach clock {clk axi_clk} {
+  set cells [lmap inst [$block getInsts] {
+    if {[is_clock_gate $inst] ? [clock_root $inst] ne $clock : ![string match ${clock}*_ungated [$inst getName]]} continue
+    set inst
+  }]
+  set pins [expr {$clock eq "clk" ? [lmap entry $unhooked { lindex $entry 0 }] : {}}]
+  balance_branches $clock $cells $pins $branch_delay_buffer
+}
 estimate_parasitics -placement
 
 # axi_clk delayed at its pin until its mean insertion meets clk's

@@ -29,9 +29,6 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 # each clock gate drives the root of its own subtree, which the RTL's x1 gate drives slowly
 set clock_gate_cell ICGx4_ASAP7_75t_SL
-# SRAM clock pins join the net up to this many buffers above the nearest register's leaf, stopping at the tap, so
-# that the read data's long clock-to-output starts early
-set macro_clock_levels_up 20
 # axi_clk's mean insertion is brought within this of clk's
 set clock_balance_tolerance_ps 8.0
 
