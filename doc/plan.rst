@@ -169,12 +169,23 @@ Floorplan
 
 The core area is the placed, scan-inserted cell area plus the macro area, at 50%
 utilization, and the die is a 5:1 rectangle with a 1.08 um margin around the
-core. Until RTL freeze the outline follows the current synthesis. With
-9,653.5 um2 of scan-inserted cells (commit 5c8fbc2) the core is
+core. The outline is fixed at RTL freeze, from the placed, scan-inserted
+netlist of run P08 (the frozen RTL, synthesized by the flow of commit 5c8fbc2).
+With 9,653.5 um2 of scan-inserted cells the core is
 (9,653.5 + 3,651.6) / 0.50 = 26,610 um2, which the flow rounds to whole rows and
-sites as a core of 370.44 x 72.36 um in a die of 372.6 x 74.52 um. Revision B's
-strip is then 74.52 x (1 - 50/56) = 7.98 um deep, and west and east pins must lie
-below 74.52 x 50/56 - 4 x 0.27 = 65.46 um.
+sites as a core of 370.44 x 72.36 um in a die of 372.6 x 74.52 um.
+
+=====================  =====================
+Frozen outline         Value
+=====================  =====================
+die                    372.6 x 74.52 um (27,766 um2)
+core                   370.44 x 72.36 um
+B's north strip        74.52 x (1 - 50/56) = 7.98 um
+west and east pins     below 74.52 x 50/56 - 4 x 0.27 = 65.46 um
+=====================  =====================
+
+Placement and repair add cells after the outline is fixed, so the final
+utilization is above 50% (54% in run P11).
 
 West to east the die holds the AXI registers with the clock and reset entry,
 lane 0 (row unit X, then row unit Y), the center, lane 1 (row unit Y, then row
@@ -273,3 +284,19 @@ phase beyond 90 degrees, a polarization swap learned in training, and a steady
 phase ramp with the predicted phasor. Its generator writes the input streams,
 register operations and expected output beats of ten runs, which the
 self-checking testbench plays against the RTL.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3da2741, whose netlist every run from P07 on has
+built. An RTL change from here on needs a reason from a report, a review finding
+or a failing test, named in its commit.
+
+Four saturations stay in the frozen RTL although they cannot act: those of the
+derotated value, the output and the error power, because the phasor and the
+equalizer output are bounded, and the one inside the tap step's rounding
+(``ct_row_step_round``), which no input reaches. The interface chapter specifies
+every rounded result as saturated, and removing them would change what the
+specification states for an input that the bounds exclude today. The step
+rounding's lower saturation is also why one of the three surviving mutants
+changes no output.
