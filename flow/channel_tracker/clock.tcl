@@ -45,6 +45,12 @@ foreach clock {clk axi_clk} {
   set pins [expr {$clock eq "clk" ? [lmap entry $unhooked { lindex $entry 0 }] : {}}]
   balance_branches $clock $cells $pins $branch_delay_buffer
 }
+
+# insert_buffer gives each new net the rule of the net that it splits. On the balance nets those rules stop
+# global routing (GRT-0228, an edge's usage far over its capacity), so they are removed there.
+foreach net [$block getNets] {
+  if {[string match *_balance_* [$net getName]]} { $net setNonDefaultRule NULL }
+}
 estimate_parasitics -placement
 
 # axi_clk delayed at its pin until its mean insertion meets clk's
