@@ -94,4 +94,51 @@ late. The larger gap at FF was not explained. It may come from the delay
 buffers at the ``axi_clk`` pin, which are LVT while the tree is SLVT; that was
 not tried.
 
-Routing, extraction and sign-off of this tree were not run in P13.
+Global routing of the first tree database stopped at once::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (4, 50) usage=65451 limit=3300
+
+The edge lies near tap 0 (x 2.3 um, y 28.5 um). insert_buffer gives each new
+net the non-default rule of the net that it splits, so 36 balance nets carried
+the spine's rule or one of the tree builder's. With the rule removed from the
+balance nets alone, global routing of the same database completed, and the
+tree stage now removes it (commit 853d7b2). The tree stage's figures did not
+change.
+
+Global routing and repair of P13 ran at 4 threads from the tree database, with
+the route stage's settings, as far as the detailed router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global routes
+     - P11
+     - P13
+   * - overflow, wire length
+     - 0, 552,459 um
+     - 0, 541,310 um
+   * - setup WNS after repair
+     - +9.3 ps
+     - +10.3 ps
+   * - hold after repair, SS / FF
+     - +24.6 / +9.6 ps
+     - +26.0 / +8.9 ps
+   * - hold buffers added at this stage
+     - 751
+     - 537
+   * - cells, SLVT share
+     - 81,049, 14.8%
+     - 78,757, 15.4%
+   * - clk skew at SS / FF (check-clocks, global route parasitics)
+     - not run
+     - 38.4 / 37.0 ps
+   * - clk insertion below the center at SS / FF
+     - not run
+     - 294.4 / 206.0 ps
+   * - ``axi_clk`` mean from clk's at SS / FF
+     - not run
+     - +14.9 / -17.1 ps
+
+With the global routes' parasitics the insertion, the port windows and
+``axi_clk`` pass at both corners, and only the skew (38.4 ps against 30) still
+fails. Detailed routing, extraction and sign-off of this tree were not run.

@@ -161,3 +161,15 @@ taps and macros aside.
      - not run
      - not recorded
      - :doc:`p11_tap_macros_at_strip_ends`
+   * - P13
+     - 3da2741, flow 853d7b2
+     - global route, repaired
+     - 78,757
+     - 10.3
+     - 0
+     - 0
+     - 8.9
+     - 0
+     - not run
+     - not recorded
+     - :doc:`p13_branch_balancing`
