@@ -46,6 +46,11 @@ report_hold $build/reports/groute_hold.rpt $repair_corners
 check_antennas -report_file $build/reports/antenna_groute.rpt
 
 # detailed route
+# ROUTE_END_ITERATION and ROUTE_THREADS time-box a pass that must end at a given hour, with violations left
+foreach {name variable} {ROUTE_END_ITERATION route_end_iteration ROUTE_THREADS route_threads} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { set $variable $::env($name) }
+}
+puts "detailed routing: $route_threads threads, at most $route_end_iteration passes"
 set_thread_count $route_threads
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set_thread_count $threads
