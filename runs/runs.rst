@@ -161,6 +161,18 @@ taps and macros aside.
      - not run
      - not recorded
      - :doc:`p11_tap_macros_at_strip_ends`
+   * - P12
+     - 3da2741, flow 3a3cfcf
+     - detailed route, stopped
+     - 81,049
+     - 9.3
+     - 0
+     - 0
+     - 9.6
+     - 0
+     - 1,886 after eight passes
+     - not recorded
+     - :doc:`p12_detailed_routing_tail`
    * - P13
      - 3da2741, flow 853d7b2
      - global route, repaired
