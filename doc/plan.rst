@@ -160,7 +160,11 @@ The clock tree follows the review's R9. ``clk`` runs unbranched on M6 and M7 to
 the die's center, and a balanced binary tree drives eight taps spread along the
 die. Clock gates sit at or below the taps, SRAM clock pins join the register
 tree after clock tree synthesis, and ``axi_clk`` is balanced to the mean
-insertion delay of ``clk``. Targets are 30 ps of skew per domain and 300 ps of
+insertion delay of ``clk``. The tree builder gets every net below the taps by
+name: each clock gate's output and one buffer per tap for its ungated
+flip-flops. The flow then measures each of these branches on the built tree and
+delays the early ones at their input with SLVT buffers, each SRAM clock pin
+behind buffers of its own. Targets are 30 ps of skew per domain and 300 ps of
 insertion delay below the center. The block is flat, so timing across a
 hierarchy does not apply.
 
