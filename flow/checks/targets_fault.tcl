@@ -35,9 +35,10 @@ foreach inst [$block getInsts] {
 set victim [lindex [scan_flops] 100]
 [$victim findITerm SI] disconnect
 
-# a signal wire on M8
+# a signal wire on M8, in place of the routed wire where there is one
 set net [[$block findBTerm demap_valid] getNet]
-set wire [odb::dbWire_create $net]
+set wire [$net getWire]
+if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
 $encoder newPath [[$db getTech] findLayer M8] ROUTED
