@@ -49,8 +49,7 @@ INPUTS_handoff := constraints/channel_tracker_views.sdc $(BLOCK_SDC) $(FINISH_SC
 .PHONY: FORCE
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
-	@md5sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; md5sum $(INPUTS_$*) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .DEFAULT_GOAL := place
 .PHONY: views synth floorplan place cts route eco final gds handoff picture check-floorplan check-floorplan-fault check-placement-fault clean

@@ -277,7 +277,9 @@ and the vias up to M5 carried 16 of 24 mV. M9 straps at 10.8 um, feeds at 30 um
 and M5 straps at 2.7 um remove both. M8 and M9 keep the 1.6 um width and 1.0 um
 spacing that have passed the kit's rules, and the drop run takes 0.404 ohm a
 square for both, because the kit gives them no resistance. The estimate lacks
-the clock tree and routed wires, and must be repeated on the routed database.
+the clock tree and routed wires. On the routed database of run P14, sign-off's
+ir check read 1.55% on VDD and 1.83% on VSS at 79.8 mW with the same feeds, and
+the drop run 1.74% and 1.77%, and 1.77% and 1.83% on its estimate of B.
 
 Verification
 ------------

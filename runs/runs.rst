@@ -10,7 +10,9 @@ commit, so they show trends only. P07 was repeated from a clean clone of
 TNS 0, 7.4% SLVT, 49.70% utilization), and P08 from a clean clone of 5c8fbc2.
 P09 to P11 add the clock tree and repair at SS and FF, with propagated clocks
 and placement parasitics, and global routing; P11's slack is after repair on
-the global routes, with their parasitics. Hold is the
+the global routes, with their parasitics, as are P12's and P13's. P14's slack is
+sign-off's, with extracted parasitics, and its DRC column counts the sign-off
+routing check's violations and, after them, the DRC deck's markers. Hold is the
 worst hold slack at FF. Area is the standard-cell area with scan flip-flops,
 taps and macros aside.
 
@@ -185,3 +187,15 @@ taps and macros aside.
      - not run
      - not recorded
      - :doc:`p13_branch_balancing`
+   * - P14
+     - 3da2741, flow 664985d
+     - sign-off (routing time-boxed at five passes)
+     - 78,757
+     - -31.3
+     - -95.5
+     - 5
+     - 0.3
+     - 0
+     - 2,345 routing, 119 DRC
+     - 10,693.7
+     - :doc:`p14_first_signoff`

@@ -1,4 +1,4 @@
-include = "signoff/channel_tracker.limits.toml"
+include = ["signoff/channel_tracker.limits.toml", "signoff/channel_tracker.feeds.toml"]
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 

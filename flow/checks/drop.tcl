@@ -63,7 +63,8 @@ if {$outline eq "B"} {
 
 # legal rows
 # Global placement leaves cells off the rows, where they miss the rails, and port and repair buffers on the die's
-# edge or over macros.
+# edge or over macros. Fill cells draw no power and would only slow the legalizer down.
+remove_fillers
 detailed_placement
 
 # grid
