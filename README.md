@@ -48,7 +48,7 @@ its sign-off run, unless another run is named.
 | clock insertion | 300 ps below the center (plan) | 273.8 ps at SS | `make check-clocks`, extracted |
 | port registers | near the mean arrival | within 16.2 ps of the mean (window 47.2 ps) | sign-off clocks |
 | static IR drop | 3% per rail | 1.55% VDD, 1.83% VSS (sign-off, 79.8 mW); B estimate 1.77% / 1.83% (`make drop` on A's final database) | sign-off ir, plan |
-| routing | M1 to M7, no violation | 2,345 violations, 2,080 of them at the output stage | sign-off routing |
+| routing | M1 to M7, no violation | 2,345 violations, about 2,080 of them at the output stage | sign-off routing |
 | DRC, LVS | clean | 119 DRC markers, 96 shorts | sign-off drc and lvs |
 | electrical | Liberty and SDC limits | 0.588 ns slew at two `scan_mode` pins (limit 0.32) | sign-off electrical |
 | mutants | 26 of 30, 14 of 20 | pass (three survivors, each shown to change no output) | sign-off mutants |
