@@ -55,5 +55,9 @@ set route_end_iteration 64
 # The constraints carry sign-off's derates and the extraction rules are the same, so P14's extracted slack
 # equalled sign-off's (setup -31.3 ps at SS, hold +0.3 ps at FF). The margins cover the nets that the ECO
 # changes, which repair times on estimates until they are routed and extracted.
+# The stage acts only on a failure of the extracted parasitics (see flow/lib/eco.tcl); P17's routed database
+# failed nothing (setup +8.8 ps at SS, hold +1.5 ps at FF) and went through unchanged.
 set eco_setup_margin_ps 15.0
 set eco_hold_margin_ps 5.0
+# the plan's limit on axi_clk's mean insertion from clk's, which the project's clock check also holds
+set axi_clk_offset_limit_ps 30.0

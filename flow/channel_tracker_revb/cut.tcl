@@ -233,7 +233,9 @@ check_power_grid -net VSS
 require_supplies
 
 # revision B's figures
-foreach {name value} [list revision_b_strip_depth $strip revision_b_core_top [microns $core_top] revision_b_pin_band_top [microns $band_top]] {
+# revision A's middle line for B's clock spine (design review V1): B's own middle runs through the tap macros
+set spine_line_a [microns [expr {($core_bottom + $core_top_a) / 2}]]
+foreach {name value} [list clock_spine_line $spine_line_a revision_b_strip_depth $strip revision_b_core_top [microns $core_top] revision_b_pin_band_top [microns $band_top]] {
   set found [odb::dbDoubleProperty_find $block $name]
   if {$found eq "NULL"} {
     odb::dbDoubleProperty_create $block $name $value

@@ -41,6 +41,13 @@ proc build_clock_spine {port trunk_buffers tree_levels master} {
   set left [microns [$core xMin]]
   set width [microns [$core dx]]
   set middle [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+  # Revision B's cut records revision A's middle line, which clears the tap macros' halos where B's own middle
+  # runs through the macros, so that both revisions' spines stand on the same line.
+  set line [odb::dbDoubleProperty_find $block clock_spine_line]
+  if {$line ne "NULL"} {
+    set middle [$line getValue]
+    puts [format "clock spine on the recorded line at %.3f um" $middle]
+  }
   set center [expr {$left + $width / 2.0}]
 
   set root [[$block findBTerm $port] getNet]

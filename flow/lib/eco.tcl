@@ -25,6 +25,42 @@ report_setup_classes $build/reports/eco_timing_before.rpt
 report_hold $build/reports/eco_hold_before.rpt $repair_corners
 tee -quiet -file $build/reports/eco_electrical_before.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
+# The stage changes the routed database only where it fails on the extracted parasitics: a negative setup or
+# hold slack at a repair corner (with scan_en and scan_mode free, as above), a slew, capacitance or fanout limit
+# broken, or axi_clk's mean insertion further from clk's than the plan allows. Each change costs a new detailed
+# route of the nets that it touches, and a database that fails nothing is written on unchanged. Once the stage
+# acts, it repairs to the margins of the setup.
+source flow/lib/clock.tcl
+set failures {}
+set wns [sta::worst_slack_cmd max]
+if {$wns < 0} { lappend failures "setup WNS [ps $wns] ps" }
+foreach corner $repair_corners {
+  set slack [sta::worst_slack_scene [sta::find_scene $corner] min]
+  if {$slack < 0} { lappend failures "hold at $corner [ps $slack] ps" }
+}
+foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]] {
+  if {$count > 0} { lappend failures "$count $kind violations" }
+}
+set axi_offset [expr {[mean_clock_arrival axi_clk [lindex $repair_corners 0]] - [mean_clock_arrival clk [lindex $repair_corners 0]]}]
+if {abs($axi_offset) > $axi_clk_offset_limit_ps} {
+  lappend failures [format "axi_clk mean insertion %+.1f ps from clk's" $axi_offset]
+}
+if {![llength $failures]} {
+  write_report $build/reports/eco_changes.rpt [format \
+    "no failure on the extracted parasitics (setup WNS %s ps, axi_clk mean insertion %+.1f ps from clk's):\nthe routed database is written on unchanged" \
+    [ps $wns] $axi_offset]
+  puts "eco: no failure on the extracted parasitics, the routed database is written on unchanged"
+  write_db $build/eco.odb
+  file copy -force $build/route.spef $build/eco.spef
+  report_cells $build/reports/eco_cells.rpt
+  report_setup_classes $build/reports/eco_timing.rpt
+  report_hold $build/reports/eco_hold.rpt $repair_corners
+  tee -quiet -file $build/reports/eco_electrical.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  exit
+}
+puts "eco: [join $failures {, }]; repairing"
+
 # cells and nets as routed
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {
@@ -63,7 +99,6 @@ puts "eco: [llength $mended] hold endpoints buffered after repair"
 # routed on M4 and M6 at twice the spacing, come out faster than the placement estimate that the tree stage
 # balanced with. It comes after repair, since repair stops on the parasitics of cells swapped behind its back
 # (EST-0104).
-source flow/lib/clock.tcl
 trim_delay_chain axi_clk clk $clock_delay_buffers {}
 
 # legalize with only new and resized cells free to move
