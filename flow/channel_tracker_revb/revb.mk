@@ -1,7 +1,7 @@
 # Revision B starts from revision A's final database. Its own stage cuts the strip, and A's clock, route, ECO and
 # finish stages then run on B's build folder. Stamps decide reruns by content, as for A, and the shared rules make
 # B's GDS, hand-off views and pin orders from that folder.
-REVB_BUILD := build/$(DESIGN)_revb
+REVB_BUILD ?= build/$(DESIGN)_revb
 REVB_START ?= $(BUILD)/final.odb
 REVB_STAMPS := $(REVB_BUILD)/stamps
 REVB_LAYOUT := flow/channel_tracker_revb/layout.tcl
