@@ -7,8 +7,9 @@ shown with a failing case, and the plan and specification were changed. The last
 column names the test or run that covers the finding. R1 to R9 come from the
 first review and S1 to S4 from the second. F1 and F2 were found later, in runs,
 against the frozen outline. V1 to V8 come from a review of the Revision B
-chapter by a reviewer who had no part in it; the fixes of V1 to V4, V6 and V8
-are not made yet, and their last column says so.
+chapter by a reviewer who had no part in it, and V9 was found in B's run B02.
+The fixes of V2 to V4 and V6 are not made, and part of V8's is not; their rows
+say so.
 
 .. list-table::
    :header-rows: 1
@@ -165,9 +166,13 @@ are not made yet, and their last column says so.
        macro b (62.4 to 70.8 um), so B's legalizer must move spine buffers and the
        balance is lost.
      - serious
-     - Open. Set the spine's height from the tap macros' halo tops, the same in A and B,
-       and stop the tree stage when a spine buffer meets a macro or halo.
-     - Not covered yet; B01's rebuilt tree read 30.3 ps of skew at SS.
+     - B's cut records A's middle line (37.26 um) in B's database, and the clock stage
+       builds B's spine on it, clear of the tap macros' halos as in A. The stop on a
+       spine buffer in a macro was not added, because A's own root and taps 3 and 4
+       stand in the center macros' columns (23.04 to 65.04 um) and are legalized
+       beside them in both revisions.
+     - Run B02's tree stage log (spine on the recorded line at 37.260 um) and its clock
+       figures.
    * - V2
      - B keeps every cell's x and only legalizes. Columns above a tap macro rise in density
        by 36.74 / 28.37 = 1.29 and open columns by 1.13, so an A bin at 62% becomes
@@ -175,11 +180,13 @@ are not made yet, and their last column says so.
        any cut shrink to 0.88 of A's, and to 0.77 above the tap macros below M6, for
        the same crossing nets.
      - serious
-     - Open. An incremental global placement in B's cut with A's unit fences at a target of
-       about 0.62, with the densest bin and the horizontal overflow reported and a
-       stop on a miss.
-     - Not covered yet; B01 after its fix had 42 bins above 80% (densest 98.6%) with no
-       overflow.
+     - Open. The column mapping stands. From P17's final database, B's legalized cut had
+       4 bins above 80% (densest 87.5%), and a global placement of the cut in B's unit
+       strips at 0.62, tried in place of the proposed incremental one (which the tool
+       skips when every cell is placed), made it 13 (densest 95.6%), so it was dropped.
+       After the tree and repair, 15 bins are above 80% (densest 94.7%, in front of
+       lane 0's tap macros, where A has its two).
+     - Runs B01 and B02 (densest bins at each stage in B02's record).
    * - V3
      - B's fence on the west unit's strip holds only in the cut and the clock stage. A hold
        or repair buffer that global routing or the ECO adds on a lane 0 net beside
@@ -211,7 +218,8 @@ are not made yet, and their last column says so.
        which breaks the chapter's bound on a cell's move.
      - minor
      - Open. A placement blockage over each buffer macro up to A's core top.
-     - Not covered yet.
+     - Not covered yet. B02's cut moved cells by up to 8.37 um in their columns and its
+       legalization by up to 17.0 um more.
    * - V7
      - The shallow strip was worked from the die height, 74.52 x 6/56 = 7.98 um; from the
        core height it is 7.75 um. The conclusion stands.
@@ -223,6 +231,17 @@ are not made yet, and their last column says so.
        B be cut from a database of A other than the final one, so neither is fixed
        by the checkout.
      - minor
-     - Open. Stop on a pin above B's die top in every case, and refuse B's sign-off and
-       hand-off while either override is set.
-     - Not covered yet.
+     - ``make revb-handoff`` and ``make revb-signoff`` refuse to run while either
+       override is set. Open: the cut still lets ``REVB_PIN_BAND=report`` keep a pin
+       above B's die top.
+     - Both targets stop with ``REVB_START`` or ``REVB_PIN_BAND=report`` given.
+   * - V9
+     - B's clock stage ran improve_placement after each legalization, and the tool swaps
+       cells of one master, FIRM ones too. In B02's first tree, after the branches were
+       balanced, tap 3 stood at x 93.2 um and the level-1 branch buffer that feeds it
+       at 169.2 um, where each other's sinks and driver are, and five more spine
+       buffers had moved 20 um or more.
+     - serious
+     - Every cell that drives a clock net is locked while improve_placement runs.
+     - Run B02's tree stage: 2,842 clock drivers held after the tree, and every spine
+       buffer within 2 um of A's.

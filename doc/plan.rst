@@ -423,10 +423,14 @@ model of the Power chapter.
 The clock tree is rebuilt. The cut removes every buffer, delay buffer and dummy
 load of both clocks' trees, down to the clock pins of the registers, clock gates
 and SRAMs, and keeps the clock gates. A's clock stage then builds the tree of
-the Clocking chapter on B's placement: the spine on B's middle line, the tree
-below the taps, the balanced branches and the alignment of ``axi_clk``, followed
+the Clocking chapter on B's placement: the spine on A's middle line (37.26 um),
+which the cut records in B's database, the tree below the taps, the balanced branches and the alignment of ``axi_clk``, followed
 by repair at SS and FF. A's tree, kept and moved with its sinks, lost its
-balance in B's first trial, whose figures the run record of B01 gives. The
+balance in B's first trial, whose figures the run record of B01 gives. B's own
+middle line (33.08 um) runs through the tap macros (tops at 34.70 um), so the
+spine stays on A's line, where its buffers stand as they do in A. In both
+revisions the root and taps 3 and 4 fall within the center macros' columns and
+are legalized beside them. The
 Clocking chapter's targets of skew and insertion apply to B unchanged.
 
 What stays

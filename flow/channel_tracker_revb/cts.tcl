@@ -11,12 +11,36 @@ proc create_ndr {args} {
 # improve_placement. The tree's and the hold buffers' legalization moves more cells and farther in B's fuller rows
 # than in A's, and raised the wire length of global routing by 13% in B's first trial.
 source flow/lib/units.tcl
+# The fence stays in the database after the stage, so that the legalizations of global routing and the ECO also
+# keep lane cells out of the strip (design review V3).
 rename detailed_placement detailed_placement_unfenced
 proc detailed_placement {args} {
+  if {[[ord::get_db_block] findRegion west_strip] ne "NULL"} { release_west_strip }
   fence_west_strip
   detailed_placement_unfenced {*}$args
+  improve_placement_clock_fixed
+}
+
+# improve_placement swaps cells of one master for wire length, FIRM ones too, and swapped spine buffers 70 um
+# apart once the branches were balanced. Every cell that drives a clock net is locked while it runs.
+proc improve_placement_clock_fixed {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced] || [$inst getPlacementStatus] in {LOCKED COVER}} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend held [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+        break
+      }
+    }
+  }
+  puts "improve_placement: [llength $held] clock drivers held in place"
   improve_placement
-  release_west_strip
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
 }
 
 source flow/lib/cts.tcl

@@ -38,7 +38,14 @@ revb-eco: $(REVB_BUILD)/eco.odb
 revb-final: $(REVB_BUILD)/final.odb
 revb-gds: $(REVB_BUILD)/final.gds
 
+# a trial's overrides never reach a hand-off or a sign-off of B
+define revb_release_only
+@test "$(REVB_START)" = "$(BUILD)/final.odb" && test "$(REVB_PIN_BAND)" = fail || \
+  { echo "revision B's hand-off and sign-off take A's final database and stop on a pin outside B's band; REVB_START or REVB_PIN_BAND is set"; exit 1; }
+endef
+
 revb-handoff:
+	$(revb_release_only)
 	$(MAKE) handoff HANDOFF_FROM=$(REVB_BUILD)
 
 revb-pin-orders:
@@ -103,6 +110,7 @@ signoff/channel_tracker_revb.feeds.toml: $(REVB_BUILD)/drop/channel_tracker.feed
 # B's whole run after A's: the GDS and hand-off views, then the sign-off command and the project's checks on B
 .PHONY: revb-signoff
 revb-signoff: revb-handoff
+	$(revb_release_only)
 	@failed=0; \
 	signoff run signoff/$(DESIGN)_revb.toml -j 8 --out build/signoff/$(DESIGN)_revb || failed=1; \
 	$(MAKE) check-pins check-pins-fault || failed=1; \
