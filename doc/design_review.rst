@@ -7,7 +7,8 @@ shown with a failing case, and the plan and specification were changed. The last
 column names the test or run that covers the finding. R1 to R9 come from the
 first review and S1 to S4 from the second. F1 and F2 were found later, in runs,
 against the frozen outline. V1 to V8 come from a review of the Revision B
-chapter by a reviewer who had no part in it, and V9 was found in B's run B02.
+chapter by a reviewer who had no part in it, and V9 and V10 were found in B's
+run B02.
 The fixes of V2 to V4 and V6 are not made, and part of V8's is not; their rows
 say so.
 
@@ -245,3 +246,12 @@ say so.
      - Every cell that drives a clock net is locked while improve_placement runs.
      - Run B02's tree stage: 2,842 clock drivers held after the tree, and every spine
        buffer within 2 um of A's.
+   * - V10
+     - The targets check held B to A's placed utilization limit of 60%, which B's
+       cells exceed by construction: 56.13% from the outline's cells and macros plus
+       A's 3.78 points of added cells, scaled by the cores' ratio of 1.13, is 60.4%.
+       B02 read 60.80% at global route.
+     - minor
+     - B may hold the cell area that A's limit allows in A's core, 60% x 72.36 /
+       63.99 = 67.8% of B's core.
+     - The targets check on B02's databases.

@@ -96,6 +96,17 @@ check-pins-fault: $(PINS_A_DB) $(PINS_B_DB) flow/checks/pins.tcl flow/checks/pin
 	grep "^FAIL east pins: scan_en" $(REVB_BUILD)/fault/pins.log
 	@echo "pins check fails on the moved pin, as it must"
 
+# B's targets check on a copy of B with one lane cell in the west unit's strip, which must fail
+.PHONY: check-strip-fault
+check-strip-fault: $(PINS_B_DB) flow/checks/targets.tcl flow/checks/strip_fault.tcl
+	@mkdir -p $(REVB_BUILD)/fault/reports
+	ln -sfn ../views $(REVB_BUILD)/fault/views
+	rm -f $(REVB_BUILD)/fault/reports/targets.rpt
+	$(REVB_ENV) FAULT_SOURCE_DB=$(PINS_B_DB) FAULT_DB=$(REVB_BUILD)/fault/strip.odb openroad -exit flow/checks/strip_fault.tcl > $(REVB_BUILD)/fault/strip_fault.log 2>&1
+	! $(REVB_ENV) BUILD_DIR=$(REVB_BUILD)/fault CHECK_DB=$(REVB_BUILD)/fault/strip.odb openroad -exit flow/checks/targets.tcl > $(REVB_BUILD)/fault/targets.log 2>&1
+	grep "^FAIL west strip" $(REVB_BUILD)/fault/reports/targets.rpt
+	@echo "targets check fails on the lane cell in the strip, as it must"
+
 # static drop on B's final database, whose feed points at the worst offset become sign-off's power sources
 REVB_DROP_ENV = $(REVB_ENV) DROP_DB=$(REVB_BUILD)/final.odb DROP_VCD=$(WORKLOAD_VCD) DROP_VCD_SCOPE=workload_dump.bench.dut
 .PHONY: revb-drop
@@ -113,7 +124,7 @@ revb-signoff: revb-handoff
 	$(revb_release_only)
 	@failed=0; \
 	signoff run signoff/$(DESIGN)_revb.toml -j 8 --out build/signoff/$(DESIGN)_revb || failed=1; \
-	$(MAKE) check-pins check-pins-fault || failed=1; \
+	$(MAKE) check-pins check-pins-fault check-strip-fault || failed=1; \
 	tests/scan/run.sh $(REVB_BUILD)/final.odb || failed=1; \
 	for corner in SS FF; do \
 	  rm -f $(REVB_BUILD)/reports/clocks_$$corner.rpt; \

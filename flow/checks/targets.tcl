@@ -50,8 +50,14 @@ if {$outline_cells eq "NULL"} {
   verdict [expr {abs($outline - $utilization) <= $utilization_tolerance}] "outline utilization" \
     [format "%.2f%% of the core from the scan netlist and macros (target %.0f%% within %.0f point)" [expr {100 * $outline}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
 }
+# Revision B holds the same cells in a core 8.37 um lower, so it may hold the cell area that A's limit allows in
+# A's core.
+if {[odb::dbDoubleProperty_find $block revision_b_core_top] ne "NULL"} {
+  set strip [[odb::dbDoubleProperty_find $block revision_b_strip_depth] getValue]
+  set placed_utilization_limit [expr {$placed_utilization_limit * ([microns [$core dy]] + $strip) / [microns [$core dy]]}]
+}
 verdict [expr {$used <= $placed_utilization_limit}] "utilization" \
-  [format "%.2f%% of the core with every cell the flow added, at most %.0f%%" [expr {100 * $used}] [expr {100 * $placed_utilization_limit}]]
+  [format "%.2f%% of the core with every cell the flow added, at most %.1f%%" [expr {100 * $used}] [expr {100 * $placed_utilization_limit}]]
 
 # threshold voltage
 set slvt_limit 0.25
@@ -166,6 +172,25 @@ if {!$wired} {
 } else {
   verdict [expr {![llength $high]}] "routing layers" \
     [expr {[llength $high] ? "wires above $top_signal_layer: [join [lrange $high 0 9] {, }]" : "$wired wired nets, none above $top_signal_layer"}]
+}
+
+# revision B: no lane cell in the west unit's strip, whose fence the clock stage leaves in the database
+if {[odb::dbDoubleProperty_find $block revision_b_core_top] ne "NULL"} {
+  source flow/lib/units.tcl
+  set region [$block findRegion west_strip]
+  if {$region eq "NULL"} {
+    verdict 0 "west strip" "revision B's database has no west_strip fence"
+  } else {
+    set edge [[lindex [$region getBoundaries] 0] xMax]
+    set inside {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [[$inst getBBox] xMin] >= $edge} continue
+      if {[lane_cell $inst]} { lappend inside [plain_name $inst] }
+    }
+    verdict [expr {![llength $inside]}] "west strip" [expr {[llength $inside] ? \
+      "[llength $inside] lane cells west of [format %.3f [microns $edge]] um: [join [lrange $inside 0 4] {, }]" : \
+      [format "no lane cell west of %.3f um" [microns $edge]]}]
+  }
 }
 
 lappend lines "targets check: $passed passed, $failed failed"
