@@ -16,7 +16,8 @@ routing check's violations and, after them, the DRC deck's markers. P15's slack
 is after the tree stage's repair, on placement parasitics; P16's is after repair
 on the global routes, and P17's is given at its last stage in its row. B01 is the
 first run of revision B, cut from P14's final database, and its slack is after
-repair on the global routes, like P13's. Hold is the worst hold slack at FF.
+repair on the global routes, like P13's. B02 is cut from P17's final database and its slack
+is sign-off's. Hold is the worst hold slack at FF.
 Area is the standard-cell area with scan flip-flops, taps and macros aside.
 
 .. list-table::
@@ -250,3 +251,15 @@ Area is the standard-cell area with scan flip-flops, taps and macros aside.
      - not run
      - 10,872.4
      - :doc:`b01_revision_b_trial`
+   * - B02
+     - 3da2741, P17's final database, flow ed928a1
+     - revision B, sign-off
+     - 79,378
+     - 24.9
+     - 0
+     - 0
+     - 6.0
+     - 0
+     - 0 routing, 0 DRC
+     - 10,759.8
+     - :doc:`b02_revision_b_from_p17`

@@ -23,46 +23,50 @@ density. The outlined box is where P14's cells and router violations were
 packed (x 170 to 200 um, y 0 to 20 um). The placement of the same run is in
 `doc/images/placement.png`.
 
-**Status: not signed off.** The RTL is frozen at commit 3da2741 and the outline
-is fixed. Run P17 routed revision A with no violation and no time box, and the
-whole sign-off run of its final database gave SIGNOFF PASS for
-`channel_tracker` (28 checks passed). The design is not signed off yet, because
-the project's clock check misses the plan's 30 ps of skew with the SRAM clock
-pins at SS (43.7 ps), which stays in `signoff/pending`; because P17's final
-database was made from the routed database without the ECO stage, whose routing
-did not settle and was stopped; because `make signoff` has not run as one
-command from a clean checkout; and because revision B is not built from P17.
+**Status: not signed off, release 1.0 not made.** The RTL is frozen at commit
+3da2741 and the outline is fixed. Run P17 routed revision A with no violation,
+and the whole sign-off run of its final database gave SIGNOFF PASS for
+`channel_tracker` (28 checks). Run B02 cut revision B from that database,
+routed it with no violation, and the whole sign-off run of B's final database
+gave SIGNOFF PASS for `channel_tracker_revb` (29 checks). Neither revision is
+signed off yet: the project's clock check misses the plan's 30 ps of skew at SS
+in both (A 43.7 ps with the SRAM clock pins, B 45.8 ps over the flip-flops),
+which stays in `signoff/pending`, and `make signoff` has not run as one command
+from a clean checkout.
 
 ## Targets
 
 Figures for revision A come from run P17 (RTL of commit 3da2741; flow of
 commit 7269d76 to placement, 37625c9 for the tree and routing, 690b151 for the
-final stage) and its sign-off run, unless another run is named. Revision B has
-not been built past global routing (run B01, on P14's database).
+final stage) and its sign-off run, unless another run is named. The ECO stage
+of commit 035e89c and later passes P17's routed database through unchanged, and
+the stages from synthesis to global routing of commit ed928a1 reproduced P17's
+databases byte for byte. Figures for revision B come from run B02 (P17's final
+database, stages of commit ed928a1) and its sign-off run.
 
 | target | specification | revision A | revision B | source |
 |---|---|---|---|---|
-| core clock | 943 ps at SS, 0.63 V, 100 C | setup +8.8 ps at SS in func; +206.0 ps at TT, +280.3 ps at FF | +15.6 ps at global route (estimate) | sign-off slack, P17 |
-| hold | met at every corner | +18.2 ps at SS, +10.5 ps at TT, +1.5 ps at FF, both modes | +6.1 ps at FF at global route | sign-off slack, P17 |
-| scan shift | 100 MHz | setup +646.4 ps at SS, hold as in func | not run | sign-off slack, P17 |
+| core clock | 943 ps at SS, 0.63 V, 100 C | setup +8.8 ps at SS in func; +206.0 ps at TT, +280.3 ps at FF | setup +24.9 ps at SS in func; +180.2 ps at TT, +260.6 ps at FF | sign-off slack, P17 and B02 |
+| hold | met at every corner | +18.2 ps at SS, +10.5 ps at TT, +1.5 ps at FF, both modes | +24.3 ps at SS, +13.2 ps at TT, +6.0 ps at FF, both modes | sign-off slack, P17 and B02 |
+| scan shift | 100 MHz | setup +646.4 ps at SS, hold as in func; all eight chains shift in simulation | setup +688.9 ps at SS, hold as in func; all eight chains shift in simulation | sign-off slack, `tests/scan/run.sh` |
 | sustained workload | a symbol every 264 cycles | 264 cycles per symbol | same netlist | sign-off goals |
 | dropped bins | 0 | 0 | same netlist | sign-off goals |
 | phase turnaround | at most 18 cycles | 17 | same netlist | sign-off goals |
-| size | about 50,000 cells, `TAP_WIDTH` 10 to 14 | 68,938 cells at `TAP_WIDTH` = 10 (synthesis), 78,049 placed after the tree and repair | 81,784 at global route | sign-off size and placement |
+| size | about 50,000 cells, `TAP_WIDTH` 10 to 14 | 68,938 cells at `TAP_WIDTH` = 10 (synthesis), 78,049 placed after the tree and repair | 79,378 after B's tree and repair | sign-off size, `make check-targets` |
 | SRAMs | 12 | 12 | 12 | netlist |
 | outline | 5:1 at 50%; B 56% | 372.6 x 74.52 um (27,766 um2, goal 27,760 to 27,772), 49.64% from the scan netlist, 53.4% with every cell | 372.6 x 66.15 um (24,647.5 um2, goal 24,491 to 24,703), 56.13% | sign-off goals, `make check-targets` |
-| SLVT share | at most 25% of cells | 16.9% | not measured | `make check-targets` |
-| clock skew | 30 ps per domain (plan) | clk 27.1 ps at SS and 24.6 ps at FF; with the SRAM pins 43.7 ps at SS (fail) and 24.6 ps at FF; axi_clk 21.0 ps | clk 30.3 ps at SS at global route | `make check-clocks`, extracted |
-| clock insertion | 300 ps below the center (plan) | 280.7 ps at SS | not measured | `make check-clocks`, extracted |
-| port registers | near the mean arrival | within 13.6 ps of the mean | not run | sign-off clocks |
-| static IR drop | 3% per rail | 1.58% VDD, 1.85% VSS (80.9 mW); `make drop` 1.74% / 1.79% | 1.77% VDD, 1.83% VSS (`make drop` estimate from P17's final database) | sign-off ir, `make drop` |
-| routing | M1 to M7, no violation | no violation (412,328 um) | not routed | sign-off routing |
-| DRC, LVS | clean | pass (42,533 markers in 16 rules that stock blocks also break are not judged) | not run | sign-off drc and lvs |
-| electrical | Liberty and SDC limits | pass | not run | sign-off electrical |
-| pins of B | kept edges equal, north pins lower by the strip | | pass on B01's databases against P14 | `make check-pins` |
+| SLVT share | at most 25% of cells | 16.9% | 16.7% | `make check-targets` |
+| clock skew | 30 ps per domain (plan) | clk 27.1 ps at SS and 24.6 ps at FF; with the SRAM pins 43.7 ps at SS (fail) and 24.6 ps at FF; axi_clk 21.0 ps | clk 45.8 ps at SS (fail) and 24.5 ps at FF, the SRAM pins within the flip-flops' spread; axi_clk 20.3 ps | `make check-clocks`, extracted |
+| clock insertion | 300 ps below the center (plan) | 280.7 ps at SS | 292.4 ps at SS | `make check-clocks`, extracted |
+| port registers | near the mean arrival | within 13.6 ps of the mean | within 12.3 ps of the mean | sign-off clocks, `make check-clocks` |
+| static IR drop | 3% per rail | 1.58% VDD, 1.85% VSS (80.9 mW); `make drop` 1.74% / 1.79% | 1.61% VDD, 1.88% VSS (80.7 mW); `make revb-drop` 1.76% / 1.81% | sign-off ir, drop runs |
+| routing | M1 to M7, no violation | no violation (412,328 um) | no violation (394,890 um) | sign-off routing |
+| DRC, LVS | clean | pass (42,533 markers in 16 rules that stock blocks also break are not judged) | pass (38,884 markers in the rules that stock blocks also break are not judged) | sign-off drc and lvs |
+| electrical | Liberty and SDC limits | pass | pass | sign-off electrical |
+| pins of B | kept edges equal, north pins lower by the strip | | pass, B02's final database against P17's | `make check-pins` |
 | mutants | 26 of 30, 14 of 20 | pass (three survivors, each shown to change no output) | same netlist | sign-off mutants |
 | coverage | 90% lines and branches | pass | same netlist | sign-off coverage |
-| every other sign-off check | pass | structure, equiv, rtl, crossings, gatesim, clocks, power, ir, grid, macros, placement, timing constraints: pass | frozen, placement, macros, grid: pass (B01) | sign-off, P17 |
+| every other sign-off check | pass | structure, equiv, rtl, crossings, gatesim, clocks, power, ir, grid, macros, placement, timing constraints: pass | the same, and frozen (logic and pin order against P17): pass | sign-off, P17 and B02 |
 
 ## Closed
 
@@ -91,6 +95,15 @@ not been built past global routing (run B01, on P14's database).
 - `scan_mode` and `scan_en` are repaired with their case analysis lifted.
 - Revision B's flow (`make revb-place` to `make revb-signoff`), the pins check
   between A and B with its deliberate failure, and B's sign-off configuration.
+- Revision B built from P17's final database (run B02): the spine on A's line,
+  clock drivers locked while the placement is improved, the west strip's fence
+  kept to the end, detailed routing to no violation in 8 passes (1 h 30 min),
+  the ECO stage passing the routed database through, and the whole sign-off
+  run SIGNOFF PASS. Its pins equal A's as the specification requires.
+- The ECO stage acts only on a failure of the extracted parasitics (negative
+  slack, an electrical limit, or `axi_clk` beyond the plan's 30 ps from `clk`)
+  and otherwise writes the routed database on unchanged; P17's and B02's passed
+  through.
 - Hand-off views of any design folder, and the pin orders of the north, south
   and west edges as generated tables.
 - The project's own checks: the four-state simulation, the scan shift
@@ -101,33 +114,35 @@ not been built past global routing (run B01, on P14's database).
 
 ## Open items
 
-- Revision B is not built from P17. Its flow ran on a copy of P14's database to
-  global routing (run B01, no overflow after the fix in its record); detailed
-  routing, the ECO, the GDS and B's sign-off were not run, so the pins check has
-  not compared two final databases. Release 1.0 is not made.
-- `make signoff` was not run as one command from a clean checkout. P17's stages
-  ran one by one in one build folder, with the stage checksums brought up to
-  date by hand where only comments or later stages' settings had changed (run
-  P17 lists them).
-- The ECO stage's detailed routing did not settle on P17: after it placed 33
-  new cells, the router stopped three times on a pin without access point
-  (DRT-1231) and its third attempt stood at 674 violations when it was stopped.
-  Its repair and the `axi_clk` trim worked (setup +16.9 ps on the estimate).
-  P17 passed sign-off's slack check without it.
-- Revision B's plan has six open review findings (design review V1 to V4, V6
-  and V8), the first two serious: B's clock spine line falls inside the tap
-  macros, and B's cells keep their x, so bins and horizontal routing rise by up
-  to 1.29 times.
+- Release 1.0 is not made, and `make signoff` has not run as one command from
+  a clean checkout. P17's and B02's stages ran one by one, B02's checks with the
+  recipes of `make revb-signoff`. At eight routing threads the whole command
+  would take about 6.7 hours: A's detailed routing took 2 h 34 min and B's
+  1 h 30 min, they cannot overlap (B starts from A's final database) and each
+  peaks at about 25 GB.
+- When the ECO stage does act, its detailed routing is unproven: in a trial on
+  P17 with a 15 ps setup and 5 ps hold target it placed 33 cells, the router
+  stopped three times on a pin without access point (DRT-1231), and its third
+  attempt stood at 674 violations when it was stopped.
+- Hold at FF inside the block is +1.5 ps on A and +6.0 ps on B. Flat timing at
+  the chip can read hold a few picoseconds worse than the block alone.
+- Open review findings of revision B (design review): V2 (bins in front of lane
+  0's tap macros, 16 above 80% at B02's global routing, densest 95.7%), V4 (the
+  grid keeps A's pitches, so B's drop rises with A's), V6 (cells above the buffer
+  macros move up to 17 um in B's legalization) and the rest of V8 (the cut can
+  still keep a pin above B's die top under `REVB_PIN_BAND=report`).
 - Two 10 um bins in front of lane 0's tap macro pin edges hold 91.6% and 84.9%
   of their area in cells after the tree stage, above the aim of about 80%,
   because the buffers of the macro pins and the resized row unit cells gather
   there. The router cleared them, but they were the last to converge. Keeping
   room in front of the macros during global placement stopped the placer
   (GPL-0305) and was dropped.
-- Clock skew with the SRAM clock pins is 43.7 ps at SS on P17's routed
-  database: the write clock pins come up to 32 ps after the flip-flops' mean,
-  because each hangs behind a buffer that the balancing cannot trim. Over the
-  flip-flops alone clk's skew is 27.1 ps at SS and 24.6 ps at FF.
+- Clock skew at SS misses the plan's 30 ps in both revisions (pending). On A
+  it is 43.7 ps with the SRAM clock pins, because the write clock pins come up
+  to 32 ps after the flip-flops' mean behind buffers that the balancing cannot
+  trim; over the flip-flops alone it is 27.1 ps. On B it is 45.8 ps over the
+  flip-flops, because groups balanced on placement estimates drift apart in
+  routing, and 99% of the flip-flops lie within 25.3 ps. Both pass at FF.
 - The design is about 38% above the planned 50,000 cells with `TAP_WIDTH` set
   to the smallest accepted value (see the plan, Size). Of the 78,049 cells at
   global routing about 6,400 are hold buffers, most of them on scan paths.
