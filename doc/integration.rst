@@ -67,8 +67,9 @@ Column            Content
 ================  ============================================================
 
 In B, west, south and east pins keep their positions and layers. North pins
-keep their order and x positions and move down by the strip's 8.37 um to
-B's north edge (y = 66.15 um). B's tables must therefore equal A's in every row.
+keep their order and x positions and move down by the strip's 8.37 um to B's
+north edge (y = 66.15 um). B's tables must therefore equal A's in every row,
+and those of runs P17 and B02 do.
 
 Clocks
 ------
@@ -154,19 +155,20 @@ a quarter pitch apart, and the worst offset counts.
 
 The specification limits static drop to 3% per rail (21 mV of 0.70 V), and the
 drops of the chip and the block add. The block is signed off against the whole
-3% from its feed points, so no share is reserved for the chip's grid. Run P14
-measured 1.55% on VDD and 1.83% on VSS on A (sign-off), and the drop run
-estimated 1.77% and 1.83% for B. Until the split is set, the chip's drop from its
-bumps to the feed points must stay within what the block leaves, 1.17% (8.2 mV)
-on the worse rail.
+3% from its feed points, so no share is reserved for the chip's grid. Sign-off
+measured 1.58% on VDD and 1.85% on VSS on A (run P17) and 1.61% and 1.88% on B
+(run B02). Until the split is set, the chip's drop from its bumps to the feed
+points must stay within what the block leaves, 1.12% (7.8 mV) on B's VSS, the
+worse rail of either revision.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of revision A into
-``build/channel_tracker/handoff``. ``make handoff HANDOFF_FROM=FOLDER`` writes
-those of another design folder's final database, such as B's, into
-``FOLDER/handoff``.
+``build/channel_tracker/handoff``, and ``make revb-handoff`` those of revision B
+into ``build/channel_tracker_revb/handoff``. ``make handoff HANDOFF_FROM=FOLDER``
+writes those of any design folder's final database into ``FOLDER/handoff``. The
+views of runs P17 (A) and B02 (B) were made by these recipes.
 
 ==================================  ====================================================
 File                                Content
@@ -200,8 +202,12 @@ the LEF gives the outline.
 Open items
 ----------
 
-- Revision B is not built. Its outline and pin positions above are its
-  specification, and its tables, views and drop come from its final database.
-- Revision A is not signed off. Its views come from a routed database with
-  routing, DRC and LVS errors left (see the README).
+- Neither revision is signed off, and release 1.0 is not made. The sign-off
+  command passes both final databases (runs P17 and B02), but the project's
+  clock check misses the plan's 30 ps of skew at SS on both (A 43.7 ps with the
+  SRAM clock pins, B 45.8 ps over the flip-flops), and the whole sign-off has not
+  run as one command from a clean checkout. The views may still change.
+- Hold inside the block at FF is +1.5 ps on A and +6.0 ps on B. The chip's flat
+  timing can read hold a few picoseconds worse than the block alone, so hold
+  across the boundary must be checked flat.
 - The share of the 3% drop that belongs to the chip is not set.

@@ -411,7 +411,11 @@ halo). Every net of such a cell must then cross the macro on M6, the only
 horizontal layer that the macro leaves free. Every legalization in B's cut and
 clock stage therefore runs with that strip fenced for the cells in it, except
 the lanes' cells and the buffers on their nets, and the clock stage improves
-the placement for wire length after each. The run record of B01 gives the
+the placement for wire length after each, with every cell that drives a clock
+net locked so that the improvement cannot swap buffers of the tree. The fence
+stays in B's database after the clock stage, so that the legalizations of
+global routing and the ECO keep lane cells out of the strip as well, and the
+targets check fails on a lane cell in it. The run records of B01 and B02 give the
 figures.
 
 A's grid script anchors every strap at the core's south-west corner, so below
@@ -450,10 +454,14 @@ Flow
 
 B's flow reads A's final database, the one that A's sign-off judges and hands
 off, whichever routed database A's finish stage took. Its fill is removed first.
-``REVB_START`` selects another database of A. B's build folder is
+``REVB_START`` selects another database of A for a trial, and ``REVB_BUILD``
+another build folder; B's hand-off and sign-off targets refuse to run with
+``REVB_START`` or ``REVB_PIN_BAND`` set. B's build folder is
 ``build/channel_tracker_revb``, its stages rerun by the content of their inputs
 as A's do, and a new final database of A reruns B from the cut. B's settings are
-A's, but for the outline utilization of 56% that the targets check holds B to.
+A's, but for the outline utilization of 56% that the targets check holds B to,
+and its placed utilization, which may reach the cell area that A's limit of 60%
+allows in A's core (67.8% of B's core).
 
 .. list-table::
    :header-rows: 1

@@ -51,6 +51,13 @@ revb-handoff:
 revb-pin-orders:
 	$(MAKE) pin-orders HANDOFF_FROM=$(REVB_BUILD) REVISION=b
 
+# B's routed layout, drawn as A's
+.PHONY: revb-picture
+revb-picture: doc/images/layout_revb.png
+doc/images/layout_revb.png: $(REVB_BUILD)/final.odb flow/lib/picture.tcl flow/lib/picture.py
+	$(call revb_logged,layout_picture,env PICTURE_DB=$(REVB_BUILD)/final.odb PICTURE_BOXES=$(REVB_BUILD)/reports/final_boxes.txt PICTURE_WIRES=1 openroad -exit flow/lib/picture.tcl)
+	python3 flow/lib/picture.py $(REVB_BUILD)/reports/final_boxes.txt $@
+
 # the SRAM views are revision A's
 $(REVB_BUILD)/views: | $(BUILD)/views/.done
 	@mkdir -p $(REVB_BUILD)

@@ -23,6 +23,13 @@ density. The outlined box is where P14's cells and router violations were
 packed (x 170 to 200 um, y 0 to 20 um). The placement of the same run is in
 `doc/images/placement.png`.
 
+![Routed layout of revision B](doc/images/layout_revb.png)
+
+Routed layout of revision B from run B02's final database (`make revb-picture`),
+in the same colours. B is A less the 8.37 um strip along the north edge, with
+the same macros and pins; the cells that stood in the strip moved down their
+columns.
+
 **Status: not signed off, release 1.0 not made.** The RTL is frozen at commit
 3da2741 and the outline is fixed. Run P17 routed revision A with no violation,
 and the whole sign-off run of its final database gave SIGNOFF PASS for
@@ -179,7 +186,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make pin-orders` | the pin order tables of the north, south and west edges in `doc/pins/` from a final database (`REVISION=b` with B's folder) |
 | `make picture` | the placement and routed layout pictures in `doc/images/` |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command and the project's checks, then the same for revision B (hours, not in CI) |
-| `make revb-place` to `make revb-signoff` | revision B's stages on A's final database, its hand-off views, pin orders and sign-off |
+| `make revb-place` to `make revb-signoff` | revision B's stages on A's final database, its hand-off views (`make revb-handoff`, in `build/channel_tracker_revb/handoff/`), pin orders (`make revb-pin-orders`), picture (`make revb-picture`) and sign-off |
 | `make check-floorplan`, `make check-clocks`, `make check-targets`, `make scan-shift`, `make drop` | the project's own checks, each with a `-fault` target where it applies |
 | `python3 -m pytest model/tests` | the reference model's tests |
 | `python3 tests/cases/generate.py` | regenerates the test cases from the model |
