@@ -124,9 +124,9 @@ database, stages of commit ed928a1) and its sign-off run.
 - Release 1.0 is not made, and `make signoff` has not run as one command from
   a clean checkout. P17's and B02's stages ran one by one, B02's checks with the
   recipes of `make revb-signoff`. At eight routing threads the whole command
-  would take about 6.7 hours: A's detailed routing took 2 h 34 min and B's
-  1 h 30 min, they cannot overlap (B starts from A's final database) and each
-  peaks at about 25 GB.
+  would take 6.5 to 7 hours by these runs' stage times: A's detailed routing
+  took 2 h 34 min and B's 1 h 30 min, they cannot overlap (B starts from A's
+  final database) and each peaks at about 25 GB.
 - When the ECO stage does act, its detailed routing is unproven: in a trial on
   P17 with a 15 ps setup and 5 ps hold target it placed 33 cells, the router
   stopped three times on a pin without access point (DRT-1231), and its third
