@@ -165,9 +165,10 @@ database, stages of commit ed928a1) and its sign-off run.
 - GNU make runs a recipe line that calls `$(MAKE)` even under `make -n`, so
   `make -n signoff` starts a real sign-off run.
 
-CI (`bash .ci/run`) passed its 15 steps in 1,490 s on a clean clone of commit
-b985a32. A run on commit 3b155bf reproduced P17's synthesis and placement
-exactly.
+CI (`bash .ci/run`) passed its 15 steps in 1,502 s on a clean clone of commit
+04bcdba, with an empty HOME; the later commits change documents, run records,
+generated tables and pictures, and a make target for B's picture. A run on
+commit 3b155bf reproduced P17's synthesis and placement exactly.
 
 ## Using the repository
 
