@@ -9,8 +9,7 @@ first review and S1 to S4 from the second. F1 and F2 were found later, in runs,
 against the frozen outline. V1 to V8 come from a review of the Revision B
 chapter by a reviewer who had no part in it, and V9 and V10 were found in B's
 run B02.
-The fixes of V2 to V4 and V6 are not made, and part of V8's is not; their rows
-say so.
+The fixes of V2 and V6 are not made; their rows say so.
 
 .. list-table::
    :header-rows: 1
@@ -202,9 +201,11 @@ say so.
        drop rises by about 1.13. An A drop above 2.65% would put B over 3%, and the
        chapter keeps the grid's widths and pitches.
      - moderate
-     - Open. Hold A below 2.65% per rail (A is at 1.58% and 1.85%, so B's estimate stays
-       under 2.1%), or allow B's pitches and widths to change on the same layers.
-     - A's sign-off ir in P17; B01's drop run (1.77% and 1.83%).
+     - The grid keeps A's widths and pitches, and B's own sign-off ir and drop run
+       judge B's grid in every run of B. A drop on A above 2.65% per rail would call
+       for B's pitches to change on the same layers.
+     - A's sign-off ir in P17 (1.58% and 1.85%); B02's sign-off ir (1.61% and 1.88%)
+       and drop run (1.76% and 1.81%).
    * - V5
      - A buffer macro of a height on the 0.048 um grid can top out at 65.040 or 65.088 um
        but not 65.07 um. Rounded up, it would reach into B's strip and B would have
@@ -233,9 +234,12 @@ say so.
        by the checkout.
      - minor
      - ``make revb-handoff`` and ``make revb-signoff`` refuse to run while either
-       override is set. Open: the cut still lets ``REVB_PIN_BAND=report`` keep a pin
-       above B's die top.
-     - Both targets stop with ``REVB_START`` or ``REVB_PIN_BAND=report`` given.
+       override is set, and the cut stops on a west or east pin above B's die top
+       whatever ``REVB_PIN_BAND`` says.
+     - Both targets stop with ``REVB_START`` or ``REVB_PIN_BAND=report`` given. The cut
+       of a copy of P17's final database with ``s_axi_bvalid`` moved to y = 70 um
+       stopped under ``REVB_PIN_BAND=report`` ("1 west and east pins reach above
+       revision B's die top at 66.150 um: s_axi_bvalid").
    * - V9
      - B's clock stage ran improve_placement after each legalization, and the tool swaps
        cells of one master, FIRM ones too. In B02's first tree, after the branches were

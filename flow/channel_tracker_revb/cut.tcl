@@ -48,6 +48,7 @@ set core [$block getCoreArea]
 # core, stops the run, unless REVB_PIN_BAND=report lets a trial on an older database of A go on.
 set band_top [expr {$core_top - round($band_rows_below * $row_height * $per_micron)}]
 set outside {}
+set above {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
@@ -55,12 +56,17 @@ foreach bterm [$block getBTerms] {
     if {[$box xMin] != [$die xMin] && [$box xMax] != [$die xMax]} continue
     if {[$box yMax] > $band_top || [$box yMin] < $core_bottom} {
       lappend outside [format "%s at %.3f to %.3f um" [$bterm getName] [microns [$box yMin]] [microns [$box yMax]]]
+      if {[$box yMax] > [$die yMax]} { lappend above [$bterm getName] }
     }
   }
 }
 set band [format "west and east pins outside %.3f to %.3f um: %d" [microns $core_bottom] [microns $band_top] [llength $outside]]
 puts $band
 foreach pin $outside { puts "  $pin" }
+# a pin above B's die top stops the cut even in a trial
+if {[llength $above]} {
+  error "[llength $above] west and east pins reach above revision B's die top at [format %.3f [microns [$die yMax]]] um: [join $above {, }]"
+}
 if {[llength $outside] && !([info exists ::env(REVB_PIN_BAND)] && $::env(REVB_PIN_BAND) eq "report")} {
   error "[llength $outside] west and east pins lie outside revision B's band"
 }

@@ -134,10 +134,8 @@ database, stages of commit ed928a1) and its sign-off run.
 - Hold at FF inside the block is +1.5 ps on A and +6.0 ps on B. Flat timing at
   the chip can read hold a few picoseconds worse than the block alone.
 - Open review findings of revision B (design review): V2 (bins in front of lane
-  0's tap macros, 16 above 80% at B02's global routing, densest 95.7%), V4 (the
-  grid keeps A's pitches, so B's drop rises with A's), V6 (cells above the buffer
-  macros move up to 17 um in B's legalization) and the rest of V8 (the cut can
-  still keep a pin above B's die top under `REVB_PIN_BAND=report`).
+  0's tap macros, 16 above 80% at B02's global routing, densest 95.7%) and V6
+  (cells above the buffer macros move up to 17 um in B's legalization).
 - Two 10 um bins in front of lane 0's tap macro pin edges hold 91.6% and 84.9%
   of their area in cells after the tree stage, above the aim of about 80%,
   because the buffers of the macro pins and the resized row unit cells gather
