@@ -17,7 +17,8 @@ is after the tree stage's repair, on placement parasitics; P16's is after repair
 on the global routes, and P17's is given at its last stage in its row. B01 is the
 first run of revision B, cut from P14's final database, and its slack is after
 repair on the global routes, like P13's. B02 is cut from P17's final database and its slack
-is sign-off's. Hold is the worst hold slack at FF.
+is sign-off's. P18 repeats P17's detailed routing at twelve threads, and its
+slack is the route stage's, on extracted parasitics. Hold is the worst hold slack at FF.
 Area is the standard-cell area with scan flip-flops, taps and macros aside.
 
 .. list-table::
@@ -263,3 +264,15 @@ Area is the standard-cell area with scan flip-flops, taps and macros aside.
      - 0 routing, 0 DRC
      - 10,759.8
      - :doc:`b02_revision_b_from_p17`
+   * - P18
+     - 3da2741, flow ed928a1
+     - P17's detailed route at twelve threads
+     - 78,049
+     - 8.8
+     - 0
+     - 0
+     - 1.5
+     - 0
+     - 0 routing
+     - 10,668.1
+     - :doc:`p18_route_threads`

@@ -126,7 +126,10 @@ database, stages of commit ed928a1) and its sign-off run.
   recipes of `make revb-signoff`. At eight routing threads the whole command
   would take 6.5 to 7 hours by these runs' stage times: A's detailed routing
   took 2 h 34 min and B's 1 h 30 min, they cannot overlap (B starts from A's
-  final database) and each peaks at about 25 GB.
+  final database) and each peaks at about 25 GB. Run P18 repeated A's detailed
+  routing at twelve threads: the routed database came out byte for byte equal
+  to P17's in 1 h 56 min, which would bring the whole command to about 5.5 to 6
+  hours.
 - When the ECO stage does act, its detailed routing is unproven: in a trial on
   P17 with a 15 ps setup and 5 ps hold target it placed 33 cells, the router
   stopped three times on a pin without access point (DRT-1231), and its third
