@@ -254,10 +254,14 @@ check-targets-fault: $(BUILD)/final.odb flow/checks/targets.tcl flow/checks/targ
 	@echo "targets check fails on each planted miss, as it must"
 
 # every stage from the sources to GDS and the hand-off views, then the sign-off command and the project's own
-# checks, and then revision B's whole run from A's final database. It takes hours and stays out of CI; each part
-# runs even when an earlier one fails.
-.PHONY: check-clocks check-targets check-clocks-fault check-targets-fault signoff
-signoff: $(BUILD)/final.gds handoff
+# checks on A (signoff-a), and beside them revision B's whole run from A's final database (revb-signoff). One make
+# with two jobs builds A's chain once for both; B's detailed routing then runs beside A's checks, never beside A's
+# routing. It takes hours and stays out of CI; each part runs even when an earlier one fails.
+.PHONY: check-clocks check-targets check-clocks-fault check-targets-fault signoff signoff-a
+signoff:
+	$(MAKE) -j 2 -k signoff-a revb-signoff
+
+signoff-a: $(BUILD)/final.gds handoff
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) || failed=1; \
 	tests/fourstate/run.sh || failed=1; \
@@ -266,7 +270,6 @@ signoff: $(BUILD)/final.gds handoff
 	$(MAKE) check-clocks CLOCKS_DB=$(BUILD)/final.odb CLOCKS_SPEF=$(HANDOFF)/$(DESIGN)_%.spef || failed=1; \
 	$(MAKE) check-targets check-clocks-fault check-targets-fault || failed=1; \
 	$(MAKE) drop || failed=1; \
-	$(MAKE) revb-signoff || failed=1; \
 	exit $$failed
 
 clean:

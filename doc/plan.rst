@@ -528,8 +528,10 @@ check compares every pin of B with A's from the two databases:
 command on B, the pins check and its fault run (one east pin moved by one M4
 track must fail it), the scan shift simulation through every chain of B's final
 database, the clocks check at SS and FF with the parasitics of B's hand-off
-views, the targets check and B's drop run. ``make signoff`` runs it after A's
-checks. B is signed off when the command gives SIGNOFF PASS on B and these
+views, the targets check and B's drop run. ``make signoff`` runs it beside A's
+sign-off and checks (``make signoff-a``) in one make of two jobs, which builds
+A's stages once for both; B's detailed routing then runs beside A's checks,
+never beside A's routing. B is signed off when the command gives SIGNOFF PASS on B and these
 checks pass.
 
 Verification

@@ -42,7 +42,9 @@ set hold_margin_ps 10.0
 set repair_corners {SS FF}
 
 # routing
-set route_threads 8
+# detailed routing runs alone on the machine in make signoff, beside at most one four-thread tool; run P18 gave
+# a routed database byte for byte equal to P17's at twelve threads in 1 h 56 min against 2 h 34 min at eight
+set route_threads 12
 # share of each layer's tracks that global routing leaves to the detailed router
 set routing_adjustment 0.10
 set global_route_iterations 50

@@ -187,7 +187,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make gds`, `make handoff` | fill, the final database, netlists and GDS; then GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode in `build/channel_tracker/handoff/` (`HANDOFF_FROM=build/channel_tracker_revb` for B) |
 | `make pin-orders` | the pin order tables of the north, south and west edges in `doc/pins/` from a final database (`REVISION=b` with B's folder) |
 | `make picture` | the placement and routed layout pictures in `doc/images/` |
-| `make signoff` | every stage from a clean checkout to GDS, the sign-off command and the project's checks, then the same for revision B (hours, not in CI) |
+| `make signoff` | every stage from a clean checkout to GDS, the sign-off command and the project's checks on A (`make signoff-a`), and beside them the same for revision B (`make revb-signoff`), in one make of two jobs (hours, not in CI) |
 | `make revb-place` to `make revb-signoff` | revision B's stages on A's final database, its hand-off views (`make revb-handoff`, in `build/channel_tracker_revb/handoff/`), pin orders (`make revb-pin-orders`), picture (`make revb-picture`) and sign-off |
 | `make check-floorplan`, `make check-clocks`, `make check-targets`, `make scan-shift`, `make drop` | the project's own checks, each with a `-fault` target where it applies |
 | `python3 -m pytest model/tests` | the reference model's tests |
