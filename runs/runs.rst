@@ -18,7 +18,7 @@ on the global routes, and P17's is given at its last stage in its row. B01 is th
 first run of revision B, cut from P14's final database, and its slack is after
 repair on the global routes, like P13's. B02 is cut from P17's final database and its slack
 is sign-off's. P18 repeats P17's detailed routing at twelve threads, and its
-slack is the route stage's, on extracted parasitics. Hold is the worst hold slack at FF.
+slack is the route stage's, on extracted parasitics. P19 ran three changes of the tree stage from P17's placement, and its slack is after that stage's repair, on placement parasitics. Hold is the worst hold slack at FF.
 Area is the standard-cell area with scan flip-flops, taps and macros aside.
 
 .. list-table::
@@ -276,3 +276,15 @@ Area is the standard-cell area with scan flip-flops, taps and macros aside.
      - 0 routing
      - 10,668.1
      - :doc:`p18_route_threads`
+   * - P19
+     - 3da2741, P17's placement, flow 145be8a with three tree changes
+     - tree stage only
+     - 78,623 to 79,693
+     - 6.0 to 12.1
+     - 0
+     - 0
+     - 6.2 to 7.5
+     - not run
+     - not run
+     - not read
+     - :doc:`p19_sram_clock_pins`
