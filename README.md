@@ -31,21 +31,26 @@ the same macros and pins; the cells that stood in the strip moved down their
 columns.
 
 **Status: not signed off, release 1.0 not made.** The RTL is frozen at commit
-3da2741 and the outline is fixed. Run P17 routed revision A with no violation,
-and the whole sign-off run of its final database gave SIGNOFF PASS for
-`channel_tracker` (28 checks). Run B02 cut revision B from that database,
-routed it with no violation, and the whole sign-off run of B's final database
-gave SIGNOFF PASS for `channel_tracker_revb` (29 checks). Neither revision is
-signed off yet: the project's clock check misses the plan's 30 ps of skew at SS
-in both (A 43.7 ps with the SRAM clock pins, B 45.8 ps over the flip-flops),
-which stays in `signoff/pending`, and `make signoff` has not run as one command
-from a clean checkout.
+3da2741 and the outline is fixed. Run R2 ran `make signoff` as one command from
+a clean clone of commit f8b7e4f: revision A went from the RTL to GDS and its
+hand-off views in 4 h 14 min, with the figures of P17 at every stage, and
+the sign-off command gave SIGNOFF PASS for `channel_tracker` (29 checks), in
+`make signoff` and again with `--release`. R2 was stopped at the start of
+revision B's detailed routing, since B's remaining stages (about two hours on
+that machine) did not fit in the time left, so B has no release run yet. B's
+figures come from run B02, whose whole sign-off run gave SIGNOFF PASS for
+`channel_tracker_revb` (29 checks). Neither revision is signed off: the
+project's clock check misses the plan's 30 ps of skew at SS in both (A 43.7 ps
+with the SRAM clock pins, B 45.8 ps over the flip-flops), which stays in
+`signoff/pending`.
 
 ## Targets
 
-Figures for revision A come from run P17 (RTL of commit 3da2741; flow of
-commit 7269d76 to placement, 37625c9 for the tree and routing, 690b151 for the
-final stage) and its sign-off run, unless another run is named. The ECO stage
+Figures for revision A come from run R2 (`make signoff` from a clean clone of
+commit f8b7e4f, RTL of commit 3da2741) and its sign-off run, unless another run
+is named; they equal those of run P17 (flow of commit 7269d76 to placement,
+37625c9 for the tree and routing, 690b151 for the final stage), whose routed
+database the later flow reproduced pass for pass. The ECO stage
 of commit 035e89c and later passes P17's routed database through unchanged, and
 the stages from synthesis to global routing of commit ed928a1 reproduced P17's
 databases byte for byte. Figures for revision B come from run B02 (P17's final
@@ -53,8 +58,8 @@ database, stages of commit ed928a1) and its sign-off run.
 
 | target | specification | revision A | revision B | source |
 |---|---|---|---|---|
-| core clock | 943 ps at SS, 0.63 V, 100 C | setup +8.8 ps at SS in func; +206.0 ps at TT, +280.3 ps at FF | setup +24.9 ps at SS in func; +180.2 ps at TT, +260.6 ps at FF | sign-off slack, P17 and B02 |
-| hold | met at every corner | +18.2 ps at SS, +10.5 ps at TT, +1.5 ps at FF, both modes | +24.3 ps at SS, +13.2 ps at TT, +6.0 ps at FF, both modes | sign-off slack, P17 and B02 |
+| core clock | 943 ps at SS, 0.63 V, 100 C | setup +8.8 ps at SS in func; +206.0 ps at TT, +280.3 ps at FF | setup +24.9 ps at SS in func; +180.2 ps at TT, +260.6 ps at FF | sign-off slack, R2 and B02 |
+| hold | met at every corner | +18.2 ps at SS, +10.5 ps at TT, +1.5 ps at FF, both modes | +24.3 ps at SS, +13.2 ps at TT, +6.0 ps at FF, both modes | sign-off slack, R2 and B02 |
 | scan shift | 100 MHz | setup +646.4 ps at SS, hold as in func; all eight chains shift in simulation | setup +688.9 ps at SS, hold as in func; all eight chains shift in simulation | sign-off slack, `tests/scan/run.sh` |
 | sustained workload | a symbol every 264 cycles | 264 cycles per symbol | same netlist | sign-off goals |
 | dropped bins | 0 | 0 | same netlist | sign-off goals |
@@ -73,7 +78,7 @@ database, stages of commit ed928a1) and its sign-off run.
 | pins of B | kept edges equal, north pins lower by the strip | | pass, B02's final database against P17's | `make check-pins` |
 | mutants | 26 of 30, 14 of 20 | pass (three survivors, each shown to change no output) | same netlist | sign-off mutants |
 | coverage | 90% lines and branches | pass | same netlist | sign-off coverage |
-| every other sign-off check | pass | structure, equiv, rtl, crossings, gatesim, clocks, power, ir, grid, macros, placement, timing constraints: pass | the same, and frozen (logic and pin order against P17): pass | sign-off, P17 and B02 |
+| every other sign-off check | pass | structure, equiv, rtl, crossings, gatesim, clocks, power, ir, grid, macros, placement, timing constraints: pass | the same, and frozen (logic and pin order against P17): pass | sign-off, R2 and B02 |
 
 ## Closed
 
@@ -117,23 +122,32 @@ database, stages of commit ed928a1) and its sign-off run.
   simulation through all eight chains, the floorplan check, the clock check, the
   targets check, the pins check and the drop run, each seen to fail on a bad
   input.
+- `make signoff` as one command from a clean checkout for revision A (run
+  R2): every stage, the ECO included, the sign-off command and the project's
+  checks, and the release run of A with SIGNOFF PASS.
 - CI as listed below.
 
 ## Open items
 
-- Release 1.0 is not made, and `make signoff` has not run as one command from
-  a clean checkout. P17's and B02's stages ran one by one, B02's checks with the
-  recipes of `make revb-signoff`. At eight routing threads the whole command
-  would take 6.5 to 7 hours by these runs' stage times: A's detailed routing
-  took 2 h 34 min and B's 1 h 30 min, they cannot overlap (B starts from A's
-  final database) and each peaks at about 25 GB. Run P18 repeated A's detailed
-  routing at twelve threads: the routed database came out byte for byte equal
-  to P17's in 1 h 56 min, which would bring the whole command to about 5.5 to 6
-  hours.
+- Release 1.0 is not made: revision B has no run of `make signoff` from a
+  clean checkout and no release run. Run R2 (`make signoff`, twelve routing
+  threads) took 4 h 14 min from the RTL to A's hand-off views on its machine,
+  3 h 07 min of it A's detailed routing, about 1.4 times slower per pass than
+  P18's machine; B's stages and checks after A's final database come on top
+  (about 2.5 hours there, by B02's stage times and the same factor), so the
+  whole command takes about 7 hours on such a machine. B's detailed routing
+  cannot start before A's final database exists.
 - When the ECO stage does act, its detailed routing is unproven: in a trial on
   P17 with a 15 ps setup and 5 ps hold target it placed 33 cells, the router
   stopped three times on a pin without access point (DRT-1231), and its third
-  attempt stood at 674 violations when it was stopped.
+  attempt stood at 674 violations when it was stopped. The same trial on R2's
+  routed database (a copy of `flow/lib/eco.tcl` made to act, four threads)
+  added the same 33 cells, resized 10 and took 81 nets' wires away; its first
+  routing attempt stopped on the scan enable pin of
+  `g_row[0].u_row_unit.u_derotator.biased_i[0]`, whose net the stage then
+  routed again, and the second attempt was still preparing pin access when it
+  was stopped for the session's end. Why a pin of an untouched cell loses its
+  access is not found.
 - Hold at FF inside the block is +1.5 ps on A and +6.0 ps on B. Flat timing at
   the chip can read hold a few picoseconds worse than the block alone.
 - Open review findings of revision B (design review): V2 (bins in front of lane
@@ -166,10 +180,10 @@ database, stages of commit ed928a1) and its sign-off run.
 - GNU make runs a recipe line that calls `$(MAKE)` even under `make -n`, so
   `make -n signoff` starts a real sign-off run.
 
-CI (`bash .ci/run`) passed its 15 steps in 1,502 s on a clean clone of commit
-04bcdba, with an empty HOME; the later commits change documents, run records,
-generated tables and pictures, and a make target for B's picture. A run on
-commit 3b155bf reproduced P17's synthesis and placement exactly.
+CI (`bash .ci/run`) passed its 15 steps in 2,201 s on a clean clone of commit
+f8b7e4f, with an empty HOME, on R2's machine and beside R2's first stages; the
+later commits change run records and documents only. Earlier, on commit
+04bcdba, it took 1,502 s.
 
 ## Using the repository
 
