@@ -206,8 +206,9 @@ Open items
   command passes both final databases (runs R2 and B02), but the project's
   clock check misses the plan's 30 ps of skew at SS on both (A 43.7 ps with the
   SRAM clock pins, B 45.8 ps over the flip-flops). ``make signoff`` from a clean
-  checkout (run R2) rebuilt A's views with the same figures and passed A's
-  release run; B's has not yet run that way. The views may still change.
+  checkout (runs R2 and R3) rebuilt A's views twice with the same figures, and
+  A passed its release run in R2; B's views have not yet been built that way.
+  The views may still change.
 - Hold inside the block at FF is +1.5 ps on A and +6.0 ps on B. The chip's flat
   timing can read hold a few picoseconds worse than the block alone, so hold
   across the boundary must be checked flat.

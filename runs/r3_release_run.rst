@@ -1,0 +1,146 @@
+R3: make signoff from a clean checkout, again
+=============================================
+
+R3 is the third run of ``make signoff`` as one command from a clean clone with
+``build/`` empty: commit f828c7a, whose flow is that of commit 145be8a (the
+later commits change run records and documents only). Its build folder lay
+under ``/var/cache``. The machine had been replaced since R2, so R2's build
+folder, with revision A's final database and B's global routing, was gone and
+the run started again from the RTL. It started at 20:40 UTC on a machine
+newly booted, about as fast as R2's (1.7 times P18's time per routing pass).
+
+Revision A
+----------
+
+=====================  ==========  ==========  ======================================
+stage                  ended       minutes     note
+=====================  ==========  ==========  ======================================
+synthesis              20:46       6           68,950 cells before scan, as P08
+floorplan              20:48       2
+placement              21:06       18
+tree                   21:29       23          77,686 cells, 17.0% SLVT
+global route           21:37       8           overflow 0, 531,540 um
+detailed route         01:03       206         twelve threads, 28 passes, no time box
+ECO                    01:07       4           no failure, written on unchanged
+final, GDS             01:08       1
+hand-off views         01:14       6
+=====================  ==========  ==========  ======================================
+
+The tree stage's cell report and global routing's wire length equal P17's and
+R2's. The detailed router's violations after each pass, with the minutes of
+each pass read from the router's log:
+
+=====  ==========  =======
+pass   violations  minutes
+=====  ==========  =======
+0          28,755     24.9
+1           5,379     30.8
+2           4,694     24.2
+3             423     12.9
+4             204      4.7
+5             127      4.3
+6             123      4.1
+7             122      4.3
+8             103      4.5
+9             100      4.0
+10             89      8.8
+11             70      7.5
+12             32      7.9
+13             31      5.5
+14             31      7.2
+15             15      5.1
+16             13      2.5
+17             11     10.1
+18              6      1.6
+19              6      1.4
+20              5      1.1
+21              5      0.7
+22              1      8.7
+23              1      0.9
+24              1      0.3
+25              1      3.9
+26              1      0.3
+27              0      3.7
+=====  ==========  =======
+
+The counts equal P17's, P18's and R2's pass for pass. Detailed routing took
+3 h 16 min of elapsed time with a peak of 27.1 GB, 4 min 38 s of it before
+the first pass. The route stage read setup +8.8 ps at SS, hold +18.2 ps at SS
+and +1.5 ps at FF on the extracted parasitics; the ECO stage found no failure
+(``axi_clk`` +25.0 ps from ``clk``) and wrote the routed database on unchanged.
+
+Sign-off of A
+-------------
+
+The sign-off command in ``make signoff-a`` (eight jobs, 01:14 to 01:43, beside
+B's stages and the ECO trial below) gave SIGNOFF PASS for ``channel_tracker``:
+29 checks passed, and frozen, antenna, rebuilt, levels and faults were not
+applicable. Its ``record`` check passed 18 of 18 items against the rows of
+``runs/signoff.csv``. Every figure of its report equals R2's: setup +8.8 ps
+(func, SS), +206.0 ps (TT), +280.3 ps (FF), +646.4 ps (shift, SS); hold
++18.2 ps at SS, +10.5 ps at TT and +1.5 ps at FF in both modes; TNS 0; 78,049
+cells; 412,328 um of wire and 777,436 vias with no router violation; 80.9 mW
+at TT; drop 1.85% (12.93 mV); DRC pass with 42,533 markers in the rules that
+stock blocks also break (not judged); LVS pass; clock skew 27.1 ps and port
+skew 13.6 ps as sign-off measures them.
+
+The project's checks in ``make signoff-a`` on the same final database, with
+the same results as in R2:
+
+===========================  ====================================================
+check                        result
+===========================  ====================================================
+four-state simulation        pass
+scan shift simulation        pass, all eight chains
+scan shift, chain broken     fails on chain 3 (1,409 mismatches), as it must
+clocks at SS (extracted)     fail: clk skew 43.7 ps with the 20 SRAM clock pins,
+                             27.1 ps over the flip-flops, at most 30
+clocks at FF (extracted)     pass: clk skew 24.6 ps, SRAM pins within it
+clocks, late port register   fails on ``demap_valid``, as it must
+targets                      pass, 5 items: 49.64% outline, 53.42% with every
+                             cell, SLVT 16.9%, eight chains, M7 top
+targets, bad input           fails on each planted miss, as it must
+drop (make drop)             A 1.74% VDD, 1.79% VSS; estimate of B 1.77% VDD,
+                             1.83% VSS
+===========================  ====================================================
+
+``make signoff-a`` therefore ended in an error, for the clock check alone, as
+the pending row says. No release run of A was made in R3: R2's release run of
+the same flow passed, and the cores went to the ECO trial below.
+
+Revision B
+----------
+
+B's stages started from A's final database at 01:14 beside A's sign-off and
+the trial: the cut and placement (01:18), the tree (01:56; 79,133 cells) and
+global routing (02:05; 505,845 um, setup +12.6 ps after repair, hold +22.6 ps
+at SS and +5.3 ps at FF, 79,378 cells, 16.7% SLVT). These equal B02's and
+R2's figures. B's detailed routing started at 02:05 and was still preparing
+pin access at 02:15, when the figures of this record were read; the end of the
+working session stops it there, since it needs about two hours on this machine.
+
+ECO trial
+---------
+
+A trial ran beside the sign-off on a copy of R3's routed database of A: the
+ECO stage of the commit made to act by a two-line change in an uncommitted copy
+of ``flow/lib/eco.tcl`` (an environment variable adds a failure), with its
+margins of 15 ps setup and 5 ps hold, repair at four threads and detailed
+routing at six. It started at 01:03 and, as on P17 and R2, added 33 cells,
+resized 10, moved none and took the wires of 81 nets away; no hold endpoint was
+left for a buffer of its own. The router's pin access took 17.5 minutes. Its
+first pass stopped after about ten minutes with ``DRT-1231`` on the scan enable
+pin of ``g_row[0].u_row_unit.u_derotator.biased_i[0]``, an untouched flip-flop,
+as in R2's trial; the stage took the wires of that pin's net (``net4927``) away
+as written and started again. The second attempt prepared pin access again and
+passed the point where the first had stopped: at 02:14 its first pass was 30%
+through with 346 violations. It had not ended when this record was written, and
+the session's end stops it. The router works over the whole block in each
+attempt, with about 21 GB, even though only the cut nets lack wires.
+
+Not run in R3
+-------------
+
+B's detailed routing to its end and everything after it (B's final stage,
+views, sign-off and checks), the release runs of both revisions, a
+``--record`` run, and the end of the ECO trial.

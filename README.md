@@ -31,24 +31,26 @@ the same macros and pins; the cells that stood in the strip moved down their
 columns.
 
 **Status: not signed off, release 1.0 not made.** The RTL is frozen at commit
-3da2741 and the outline is fixed. Run R2 ran `make signoff` as one command from
-a clean clone of commit f8b7e4f: revision A went from the RTL to GDS and its
-hand-off views in 4 h 14 min, with the figures of P17 at every stage, and
-the sign-off command gave SIGNOFF PASS for `channel_tracker` (29 checks), in
-`make signoff` and again with `--release`. R2 was stopped at the start of
-revision B's detailed routing, since B's remaining stages (about two hours on
-that machine) did not fit in the time left, so B has no release run yet. B's
-figures come from run B02, whose whole sign-off run gave SIGNOFF PASS for
-`channel_tracker_revb` (29 checks). Neither revision is signed off: the
-project's clock check misses the plan's 30 ps of skew at SS in both (A 43.7 ps
-with the SRAM clock pins, B 45.8 ps over the flip-flops), which stays in
-`signoff/pending`.
+3da2741 and the outline is fixed. Runs R2 and R3 ran `make signoff` as one
+command from clean clones (commits f8b7e4f and f828c7a, the same flow): each
+took revision A from the RTL to GDS and its hand-off views (4 h 14 min and
+4 h 34 min), with the figures of P17 at every stage, and the sign-off command
+gave SIGNOFF PASS for `channel_tracker` (29 checks), in `make signoff` and, in
+R2, again with `--release`. Neither run reached the end of revision B: the
+whole command takes about 8 hours on these machines, longer than a working
+session, and R2's build folder was lost with its machine before B could be
+resumed. B's figures come from run B02, whose whole sign-off run gave SIGNOFF
+PASS for `channel_tracker_revb` (29 checks). Neither revision is signed off:
+the project's clock check misses the plan's 30 ps of skew at SS in both (A
+43.7 ps with the SRAM clock pins, B 45.8 ps over the flip-flops), which stays
+in `signoff/pending`.
 
 ## Targets
 
 Figures for revision A come from run R2 (`make signoff` from a clean clone of
 commit f8b7e4f, RTL of commit 3da2741) and its sign-off run, unless another run
-is named; they equal those of run P17 (flow of commit 7269d76 to placement,
+is named; run R3 (clean clone of commit f828c7a) gave the same figures, and
+they equal those of run P17 (flow of commit 7269d76 to placement,
 37625c9 for the tree and routing, 690b151 for the final stage), whose routed
 database the later flow reproduced pass for pass. The ECO stage
 of commit 035e89c and later passes P17's routed database through unchanged, and
@@ -122,21 +124,26 @@ database, stages of commit ed928a1) and its sign-off run.
   simulation through all eight chains, the floorplan check, the clock check, the
   targets check, the pins check and the drop run, each seen to fail on a bad
   input.
-- `make signoff` as one command from a clean checkout for revision A (run
-  R2): every stage, the ECO included, the sign-off command and the project's
+- `make signoff` as one command from a clean checkout for revision A (runs
+  R2 and R3): every stage, the ECO included, the sign-off command and the project's
   checks, and the release run of A with SIGNOFF PASS.
 - CI as listed below.
 
 ## Open items
 
 - Release 1.0 is not made: revision B has no run of `make signoff` from a
-  clean checkout and no release run. Run R2 (`make signoff`, twelve routing
-  threads) took 4 h 14 min from the RTL to A's hand-off views on its machine,
-  3 h 07 min of it A's detailed routing, about 1.4 times slower per pass than
-  P18's machine; B's stages and checks after A's final database come on top
-  (about 2.5 hours there, by B02's stage times and the same factor), so the
-  whole command takes about 7 hours on such a machine. B's detailed routing
-  cannot start before A's final database exists.
+  clean checkout that reached its end, and no release run. `make signoff`
+  takes about 8 hours on the machines of runs R2 and R3, which is longer than a
+  working session: R3 took 4 h 34 min from the RTL to A's hand-off views, 3 h
+  16 min of it A's detailed routing at twelve threads (1.7 times P18's time
+  per pass), and B's stages after A's final database add 3.5 to 4 hours by
+  B02's stage times and the same factor (its tree and global routing, about
+  two hours of detailed routing that cannot start before A's final database
+  exists, its final stage, views and sign-off). The run's build folder lies
+  under `/var/cache` and `make` resumes it at the first stage whose inputs
+  changed, so a run that a session stops can be finished by the same command
+  on the same commit while the machine keeps that folder; R2's folder was lost
+  when its machine was replaced.
 - When the ECO stage does act, its detailed routing is unproven: in a trial on
   P17 with a 15 ps setup and 5 ps hold target it placed 33 cells, the router
   stopped three times on a pin without access point (DRT-1231), and its third
@@ -146,8 +153,12 @@ database, stages of commit ed928a1) and its sign-off run.
   routing attempt stopped on the scan enable pin of
   `g_row[0].u_row_unit.u_derotator.biased_i[0]`, whose net the stage then
   routed again, and the second attempt was still preparing pin access when it
-  was stopped for the session's end. Why a pin of an untouched cell loses its
-  access is not found.
+  was stopped for the session's end. The trial on R3's routed database (six
+  routing threads) stopped on the same pin in its first attempt; its second
+  attempt passed that point and was 30% through its first pass with 346
+  violations when the session ended. Each attempt prepares pin access for the
+  whole block again (17.5 minutes) and routes over the whole block with about
+  21 GB. Why a pin of an untouched cell loses its access is not found.
 - Hold at FF inside the block is +1.5 ps on A and +6.0 ps on B. Flat timing at
   the chip can read hold a few picoseconds worse than the block alone.
 - Open review findings of revision B (design review): V2 (bins in front of lane
