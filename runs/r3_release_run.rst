@@ -134,8 +134,9 @@ pin of ``g_row[0].u_row_unit.u_derotator.biased_i[0]``, an untouched flip-flop,
 as in R2's trial; the stage took the wires of that pin's net (``net4927``) away
 as written and started again. The second attempt prepared pin access again and
 passed the point where the first had stopped: at 02:14 its first pass was 30%
-through with 346 violations. It had not ended when this record was written, and
-the session's end stops it. The router works over the whole block in each
+through with 346 violations, and at 02:20 half through with the same count. It
+was stopped then, because B's detailed routing beside it had left 1 GB of
+memory free. The router works over the whole block in each
 attempt, with about 21 GB, even though only the cut nets lack wires.
 
 Not run in R3

@@ -155,8 +155,9 @@ database, stages of commit ed928a1) and its sign-off run.
   routed again, and the second attempt was still preparing pin access when it
   was stopped for the session's end. The trial on R3's routed database (six
   routing threads) stopped on the same pin in its first attempt; its second
-  attempt passed that point and was 30% through its first pass with 346
-  violations when the session ended. Each attempt prepares pin access for the
+  attempt passed that point and was half through its first pass with 346
+  violations when it was stopped, since B's detailed routing beside it left
+  the machine short of memory. Each attempt prepares pin access for the
   whole block again (17.5 minutes) and routes over the whole block with about
   21 GB. Why a pin of an untouched cell loses its access is not found.
 - Hold at FF inside the block is +1.5 ps on A and +6.0 ps on B. Flat timing at
