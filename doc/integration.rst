@@ -69,7 +69,8 @@ Column            Content
 In B, west, south and east pins keep their positions and layers. North pins
 keep their order and x positions and move down by the strip's 8.37 um to B's
 north edge (y = 66.15 um). B's tables must therefore equal A's in every row,
-and those of runs P17 and B02 do.
+and those of runs P17, B02 and R3 do. The committed tables are those that R3's
+final databases give.
 
 Clocks
 ------
@@ -156,8 +157,8 @@ a quarter pitch apart, and the worst offset counts.
 The specification limits static drop to 3% per rail (21 mV of 0.70 V), and the
 drops of the chip and the block add. The block is signed off against the whole
 3% from its feed points, so no share is reserved for the chip's grid. Sign-off
-measured 1.58% on VDD and 1.85% on VSS on A (run P17) and 1.61% and 1.88% on B
-(run B02). Until the split is set, the chip's drop from its bumps to the feed
+measured 1.58% on VDD and 1.85% on VSS on A and 1.61% and 1.88% on B (run R3,
+the same as P17 and B02). Until the split is set, the chip's drop from its bumps to the feed
 points must stay within what the block leaves, 1.12% (7.8 mV) on B's VSS, the
 worse rail of either revision.
 
@@ -168,7 +169,8 @@ Hand-off views
 ``build/channel_tracker/handoff``, and ``make revb-handoff`` those of revision B
 into ``build/channel_tracker_revb/handoff``. ``make handoff HANDOFF_FROM=FOLDER``
 writes those of any design folder's final database into ``FOLDER/handoff``. The
-views of runs P17 (A) and B02 (B) were made by these recipes.
+views of release 1.0 (commit f828c7a) are those of run R3, which built both
+revisions from a clean checkout with these recipes.
 
 ==================================  ====================================================
 File                                Content
@@ -202,13 +204,12 @@ the LEF gives the outline.
 Open items
 ----------
 
-- Neither revision is signed off, and release 1.0 is not made. The sign-off
-  command passes both final databases (runs R2 and B02), but the project's
-  clock check misses the plan's 30 ps of skew at SS on both (A 43.7 ps with the
-  SRAM clock pins, B 45.8 ps over the flip-flops). ``make signoff`` from a clean
-  checkout (runs R2 and R3) rebuilt A's views twice with the same figures, and
-  A passed its release run in R2; B's views have not yet been built that way.
-  The views may still change.
+- Release 1.0 is commit f828c7a. Both revisions pass the sign-off command in
+  ``make signoff`` and in a release run (run R3), but neither is signed off,
+  because the project's clock check misses the plan's 30 ps of skew at SS on
+  both (A 43.7 ps with the SRAM clock pins, B 45.8 ps over the flip-flops). Timing
+  inside the block, which sign-off reads through the built tree, and the port
+  registers' clock arrivals pass in both.
 - Hold inside the block at FF is +1.5 ps on A and +6.0 ps on B. The chip's flat
   timing can read hold a few picoseconds worse than the block alone, so hold
   across the boundary must be checked flat.

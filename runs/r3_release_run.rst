@@ -9,6 +9,21 @@ folder, with revision A's final database and B's global routing, was gone and
 the run started again from the RTL. It started at 20:40 UTC on a machine
 newly booted, about as fast as R2's (1.7 times P18's time per routing pass).
 
+The end of a working session stopped it at 02:22 UTC during B's detailed
+routing. The same machine, with the build folder intact, took it up at 03:09
+the next morning: ``make signoff`` was started again in the same clone, on the
+same commit, and ``make`` reran only what had not been finished (A's sign-off
+command and checks, and B from its detailed routing on). Both revisions then
+reached SIGNOFF PASS, and the release run of each passed as well. Release 1.0
+is commit f828c7a.
+
+==============================  ===============  ======================  ========
+revision                        sign-off         release run             record
+==============================  ===============  ======================  ========
+A (``channel_tracker``)         PASS, 29 checks  PASS, 69 min 42 s       18 of 18
+B (``channel_tracker_revb``)    PASS, 30 checks  PASS, 63 min 22 s       18 of 18
+==============================  ===============  ======================  ========
+
 Revision A
 ----------
 
@@ -105,8 +120,15 @@ drop (make drop)             A 1.74% VDD, 1.79% VSS; estimate of B 1.77% VDD,
 ===========================  ====================================================
 
 ``make signoff-a`` therefore ended in an error, for the clock check alone, as
-the pending row says. No release run of A was made in R3: R2's release run of
-the same flow passed, and the cores went to the ECO trial below.
+the pending row says. In the second session the sign-off command and these
+checks ran again on the same final database (03:09 to 03:41 for the command)
+and gave the same verdict and figures.
+
+The release run, ``signoff run signoff/channel_tracker.toml --release -j 3``
+with its own output folder, ran from 03:41 to 04:51 beside B's detailed
+routing and gave SIGNOFF PASS for ``channel_tracker`` with the release bars
+(29 checks, the same not applicable, record 18 of 18, the report marked as a
+release), in 69 min 42 s.
 
 Revision B
 ----------
@@ -115,9 +137,119 @@ B's stages started from A's final database at 01:14 beside A's sign-off and
 the trial: the cut and placement (01:18), the tree (01:56; 79,133 cells) and
 global routing (02:05; 505,845 um, setup +12.6 ps after repair, hold +22.6 ps
 at SS and +5.3 ps at FF, 79,378 cells, 16.7% SLVT). These equal B02's and
-R2's figures. B's detailed routing started at 02:05 and was still preparing
-pin access at 02:15, when the figures of this record were read; the end of the
-working session stops it there, since it needs about two hours on this machine.
+R2's figures. B's detailed routing started at 02:05 and was stopped by the
+session's end at 02:22, before its first pass. In the second session it ran
+again from B's saved global routing database.
+
+=====================  ==========  ==========  ======================================
+stage                  ended       minutes     note
+=====================  ==========  ==========  ======================================
+detailed route         05:30       141         twelve threads, 8 passes, no time box
+ECO                    05:37       7           no failure, written on unchanged
+final, GDS             05:39       2
+hand-off views         05:44       5
+sign-off command       06:14       30          eight jobs
+project checks         06:30       16          pins, scan, clocks, targets, drop
+=====================  ==========  ==========  ======================================
+
+The router's counts equal B02's pass for pass:
+
+=====  ==========  =======
+pass   violations  minutes
+=====  ==========  =======
+0          28,661     34.5
+1           4,360     39.0
+2           3,615     28.1
+3             264     16.0
+4              30      2.8
+5              24      2.5
+6              21      3.1
+7               0      7.6
+=====  ==========  =======
+
+Detailed routing took 2 h 14 min of elapsed time at twelve threads, with a
+peak of 25.6 GB and 397,600 um of wire. The route stage read setup +24.9 ps
+at SS, hold +24.3 ps at SS and +6.0 ps at FF on the extracted parasitics, and
+the ECO stage wrote the routed database on unchanged:
+
+::
+
+  no failure on the extracted parasitics (setup WNS 24.9 ps, axi_clk mean insertion +17.1 ps from clk's):
+  the routed database is written on unchanged
+
+Sign-off of B
+-------------
+
+The sign-off command in ``make revb-signoff`` (eight jobs) gave SIGNOFF PASS
+for ``channel_tracker_revb``: 30 checks passed, and antenna, rebuilt, levels
+and faults were not applicable. Its ``record`` check passed 18 of 18 items
+against B02's rows of ``runs/signoff.csv``, and ``frozen`` found no change of
+logic or pin order against A. Every figure equals B02's.
+
+=====================  ========  ========  ========
+slack, ps              SS        TT        FF
+=====================  ========  ========  ========
+func setup             +24.9     +180.2    +260.6
+func hold              +24.3     +13.2     +6.0
+shift setup            +688.9    +778.4    +827.0
+shift hold             +24.3     +13.2     +6.0
+=====================  ========  ========  ========
+
+TNS is 0 in every mode and corner. The other figures: 79,378 cells, 10,759.8
+um2 of cells, die 372.6 x 66.15 um (24,647.5 um2, inside the goal of 24,491 to
+24,703 um2); 394,890 um of wire with no open, short or rule violation; 80.7 mW
+at TT; drop 1.61% VDD (11.3 mV) and 1.88% VSS (13.2 mV); DRC pass with 38,884
+markers in the rules that stock blocks also break (not judged); LVS pass; port
+skew 9.5 ps on ``clk`` and 12.3 ps on ``axi_clk`` at SS.
+
+The project's checks in ``make revb-signoff``, with B02's results:
+
+===========================  ====================================================
+check                        result
+===========================  ====================================================
+pins, B against A            pass, 9 items: 277 signal pins, west 110, south 82
+                             and east 18 equal, north 67 each 8.37 um lower on
+                             the same layer and x, order kept
+pins, one pin moved          fails on ``scan_en``, as it must
+strip, lane cell planted     targets check fails on it, as it must
+scan shift simulation        pass, all eight chains
+clocks at SS (extracted)     fail: clk skew 45.8 ps over the flip-flops, at most
+                             30; insertion 292.4 ps below the center
+clocks at FF (extracted)     pass: clk skew 24.5 ps, SRAM pins within it
+targets                      pass, 6 items: 56.13% outline, 60.80% with every
+                             cell, SLVT 16.7%, eight chains, M7 top, west strip
+drop (make revb-drop)        B 1.76% VDD, 1.81% VSS
+===========================  ====================================================
+
+``make revb-signoff`` therefore ended in an error for the clock check alone,
+as the pending row says, and ``make signoff`` as a whole ended at 06:30 in an
+error for the clock checks of both revisions, after 3 h 21 min in the second
+session and 5 h 42 min in the first (20:40 to 02:22).
+
+After the run, the pin order tables (``make pin-orders``, ``make
+revb-pin-orders``) and the three pictures (``make picture``, ``make
+revb-picture``) were written again from R3's databases in the same clone. They
+came out byte for byte equal to the committed files, which were made from
+P17's and B02's databases.
+
+Release runs
+------------
+
+Each release run, ``signoff run signoff/NAME.toml --release -j 3`` with its own
+output folder, judged the final database that ``make signoff`` had built.
+
+==========================  ===========  ===========  ===========================
+configuration               start        time         verdict
+==========================  ===========  ===========  ===========================
+``channel_tracker``         03:41        69 min 42 s  SIGNOFF PASS, 29 checks
+``channel_tracker_revb``    06:15        63 min 22 s  SIGNOFF PASS, 30 checks
+==========================  ===========  ===========  ===========================
+
+Both reports are marked as releases, their record checks passed 18 of 18, and
+their figures equal those of the sign-off runs in ``make signoff``. A's ran
+beside B's detailed routing and B's beside the ECO trial below. The release
+bars do not judge the project's pending row, so the clock check's miss stands
+beside two passing release runs, and the design is not signed off.
 
 ECO trial
 ---------

@@ -18,7 +18,7 @@ on the global routes, and P17's is given at its last stage in its row. B01 is th
 first run of revision B, cut from P14's final database, and its slack is after
 repair on the global routes, like P13's. B02 is cut from P17's final database and its slack
 is sign-off's. P18 repeats P17's detailed routing at twelve threads, and its
-slack is the route stage's, on extracted parasitics. P19 ran three changes of the tree stage from P17's placement, and its slack is after that stage's repair, on placement parasitics. R2 and R3 are the whole ``make signoff`` from a clean clone, and their slack is revision A's sign-off slack. Hold is the worst hold slack at FF.
+slack is the route stage's, on extracted parasitics. P19 ran three changes of the tree stage from P17's placement, and its slack is after that stage's repair, on placement parasitics. R2 and R3 are the whole ``make signoff`` from a clean clone, and their slack is sign-off's. R2's row is revision A's, and R3 has a row for each revision. Hold is the worst hold slack at FF.
 Area is the standard-cell area with scan flip-flops, taps and macros aside.
 
 .. list-table::
@@ -302,7 +302,7 @@ Area is the standard-cell area with scan flip-flops, taps and macros aside.
      - :doc:`r2_release_run`
    * - R3
      - 3da2741, clean clone of f828c7a (flow 145be8a)
-     - ``make signoff``: A to sign-off, B to global routing
+     - ``make signoff``: A to sign-off and release run
      - 78,049
      - 8.8
      - 0
@@ -311,4 +311,16 @@ Area is the standard-cell area with scan flip-flops, taps and macros aside.
      - 0
      - 0 routing, 0 DRC
      - 10,668.1
+     - :doc:`r3_release_run`
+   * - R3
+     - 3da2741, clean clone of f828c7a (flow 145be8a)
+     - ``make signoff``: B to sign-off and release run
+     - 79,378
+     - 24.9
+     - 0
+     - 0
+     - 6.0
+     - 0
+     - 0 routing, 0 DRC
+     - 10,759.8
      - :doc:`r3_release_run`

@@ -11,7 +11,7 @@ utilization, and B, which gives a north strip to the FFT.
 
 ![Routed layout of revision A](doc/images/layout.png)
 
-Routed layout of revision A from run P17's final database, drawn by
+Routed layout of revision A from run R3's final database, drawn by
 `flow/lib/picture.tcl` and `flow/lib/picture.py` (`make picture`). Cells are in
 their unit's colour: the row units of lane 0 (X blue, Y cyan) in the west and of
 lane 1 (Y olive, X green) in the east, and in the center the phase estimator
@@ -21,47 +21,47 @@ stand at the west edge. The SRAM macros are dark grey, and the signal and clock
 wires of M2 to M7 are drawn in greys that darken with the layer and the wire
 density. The outlined box is where P14's cells and router violations were
 packed (x 170 to 200 um, y 0 to 20 um). The placement of the same run is in
-`doc/images/placement.png`.
+`doc/images/placement.png`. Drawn from R3's databases, the three pictures are
+byte for byte those of runs P17 and B02.
 
 ![Routed layout of revision B](doc/images/layout_revb.png)
 
-Routed layout of revision B from run B02's final database (`make revb-picture`),
+Routed layout of revision B from run R3's final database (`make revb-picture`),
 in the same colours. B is A less the 8.37 um strip along the north edge, with
 the same macros and pins; the cells that stood in the strip moved down their
 columns.
 
-**Status: not signed off, release 1.0 not made.** The RTL is frozen at commit
-3da2741 and the outline is fixed. Runs R2 and R3 ran `make signoff` as one
-command from clean clones (commits f8b7e4f and f828c7a, the same flow): each
-took revision A from the RTL to GDS and its hand-off views (4 h 14 min and
-4 h 34 min), with the figures of P17 at every stage, and the sign-off command
-gave SIGNOFF PASS for `channel_tracker` (29 checks), in `make signoff` and, in
-R2, again with `--release`. Neither run reached the end of revision B: the
-whole command takes about 8 hours on these machines, longer than a working
-session, and R2's build folder was lost with its machine before B could be
-resumed. B's figures come from run B02, whose whole sign-off run gave SIGNOFF
-PASS for `channel_tracker_revb` (29 checks). Neither revision is signed off:
-the project's clock check misses the plan's 30 ps of skew at SS in both (A
-43.7 ps with the SRAM clock pins, B 45.8 ps over the flip-flops), which stays
-in `signoff/pending`.
+**Status: release 1.0 is commit f828c7a; not signed off.** The RTL is frozen
+at commit 3da2741 and the outline is fixed. Run R3 ran `make signoff` as one
+command from a clean clone of commit f828c7a and built both revisions from the
+RTL to GDS and their hand-off views. The end of a working session stopped it
+during B's detailed routing, and the same command on the same commit and build
+folder took it up the next morning (5 h 42 min and 3 h 21 min). The sign-off
+command gave SIGNOFF PASS for `channel_tracker` (29 checks) and
+`channel_tracker_revb` (30 checks), each with its record check at 18 of 18,
+and again in the release run of each (`signoff run --release`). The design is
+not signed off, because the project's clock check misses the plan's 30 ps of
+skew at SS in both revisions (A 43.7 ps with the SRAM clock pins, B 45.8 ps
+over the flip-flops). Three attempts missed it, so it stays in
+`signoff/pending` with its figures and cause, and the release went on from
+these databases.
+
+| revision | sign-off in `make signoff` | release run | commit |
+|---|---|---|---|
+| A, `channel_tracker` | SIGNOFF PASS, 29 checks, 32 min at 8 jobs | SIGNOFF PASS, 69 min 42 s at 3 jobs | f828c7a |
+| B, `channel_tracker_revb` | SIGNOFF PASS, 30 checks, 30 min at 8 jobs | SIGNOFF PASS, 63 min 22 s at 3 jobs | f828c7a |
 
 ## Targets
 
-Figures for revision A come from run R2 (`make signoff` from a clean clone of
-commit f8b7e4f, RTL of commit 3da2741) and its sign-off run, unless another run
-is named; run R3 (clean clone of commit f828c7a) gave the same figures, and
-they equal those of run P17 (flow of commit 7269d76 to placement,
-37625c9 for the tree and routing, 690b151 for the final stage), whose routed
-database the later flow reproduced pass for pass. The ECO stage
-of commit 035e89c and later passes P17's routed database through unchanged, and
-the stages from synthesis to global routing of commit ed928a1 reproduced P17's
-databases byte for byte. Figures for revision B come from run B02 (P17's final
-database, stages of commit ed928a1) and its sign-off run.
+Figures for both revisions come from run R3 (`make signoff` from a clean clone
+of commit f828c7a, RTL of commit 3da2741) and its sign-off runs. They equal
+those of runs P17 (A) and B02 (B), whose stages the flow of commit 145be8a
+repeats with the same counts and slacks, and R2 gave the same figures for A.
 
 | target | specification | revision A | revision B | source |
 |---|---|---|---|---|
-| core clock | 943 ps at SS, 0.63 V, 100 C | setup +8.8 ps at SS in func; +206.0 ps at TT, +280.3 ps at FF | setup +24.9 ps at SS in func; +180.2 ps at TT, +260.6 ps at FF | sign-off slack, R2 and B02 |
-| hold | met at every corner | +18.2 ps at SS, +10.5 ps at TT, +1.5 ps at FF, both modes | +24.3 ps at SS, +13.2 ps at TT, +6.0 ps at FF, both modes | sign-off slack, R2 and B02 |
+| core clock | 943 ps at SS, 0.63 V, 100 C | setup +8.8 ps at SS in func; +206.0 ps at TT, +280.3 ps at FF | setup +24.9 ps at SS in func; +180.2 ps at TT, +260.6 ps at FF | sign-off slack, R3 |
+| hold | met at every corner | +18.2 ps at SS, +10.5 ps at TT, +1.5 ps at FF, both modes | +24.3 ps at SS, +13.2 ps at TT, +6.0 ps at FF, both modes | sign-off slack, R3 |
 | scan shift | 100 MHz | setup +646.4 ps at SS, hold as in func; all eight chains shift in simulation | setup +688.9 ps at SS, hold as in func; all eight chains shift in simulation | sign-off slack, `tests/scan/run.sh` |
 | sustained workload | a symbol every 264 cycles | 264 cycles per symbol | same netlist | sign-off goals |
 | dropped bins | 0 | 0 | same netlist | sign-off goals |
@@ -77,10 +77,10 @@ database, stages of commit ed928a1) and its sign-off run.
 | routing | M1 to M7, no violation | no violation (412,328 um) | no violation (394,890 um) | sign-off routing |
 | DRC, LVS | clean | pass (42,533 markers in 16 rules that stock blocks also break are not judged) | pass (38,884 markers in the rules that stock blocks also break are not judged) | sign-off drc and lvs |
 | electrical | Liberty and SDC limits | pass | pass | sign-off electrical |
-| pins of B | kept edges equal, north pins lower by the strip | | pass, B02's final database against P17's | `make check-pins` |
+| pins of B | kept edges equal, north pins lower by the strip | | pass, R3's final databases of B and A | `make check-pins` |
 | mutants | 26 of 30, 14 of 20 | pass (three survivors, each shown to change no output) | same netlist | sign-off mutants |
 | coverage | 90% lines and branches | pass | same netlist | sign-off coverage |
-| every other sign-off check | pass | structure, equiv, rtl, crossings, gatesim, clocks, power, ir, grid, macros, placement, timing constraints: pass | the same, and frozen (logic and pin order against P17): pass | sign-off, R2 and B02 |
+| every other sign-off check | pass | structure, equiv, rtl, crossings, gatesim, clocks, power, ir, grid, macros, placement, timing constraints: pass | the same, and frozen (logic and pin order against A's final database): pass | sign-off, R3 |
 
 ## Closed
 
@@ -124,26 +124,23 @@ database, stages of commit ed928a1) and its sign-off run.
   simulation through all eight chains, the floorplan check, the clock check, the
   targets check, the pins check and the drop run, each seen to fail on a bad
   input.
-- `make signoff` as one command from a clean checkout for revision A (runs
-  R2 and R3): every stage, the ECO included, the sign-off command and the project's
-  checks, and the release run of A with SIGNOFF PASS.
+- `make signoff` as one command from a clean checkout for both revisions (run
+  R3, and for A alone run R2): every stage, the ECO included, the hand-off
+  views, the sign-off command and the project's checks, and the release runs
+  of A and B. Release 1.0 is commit f828c7a. The pin order tables and pictures
+  written again from R3's databases equal the committed ones.
 - CI as listed below.
 
 ## Open items
 
-- Release 1.0 is not made: revision B has no run of `make signoff` from a
-  clean checkout that reached its end, and no release run. `make signoff`
-  takes about 8 hours on the machines of runs R2 and R3, which is longer than a
-  working session: R3 took 4 h 34 min from the RTL to A's hand-off views, 3 h
-  16 min of it A's detailed routing at twelve threads (1.7 times P18's time
-  per pass), and B's stages after A's final database add 3.5 to 4 hours by
-  B02's stage times and the same factor (its tree and global routing, about
-  two hours of detailed routing that cannot start before A's final database
-  exists, its final stage, views and sign-off). The run's build folder lies
-  under `/var/cache` and `make` resumes it at the first stage whose inputs
-  changed, so a run that a session stops can be finished by the same command
-  on the same commit while the machine keeps that folder; R2's folder was lost
-  when its machine was replaced.
+- `make signoff` takes about 9 hours on this machine, longer than a working
+  session: 8 h 46 min of wall time in R3, 5 h 25 min to the start of B's
+  detailed routing and 3 h 21 min from there. A took 4 h 34 min from the RTL
+  to its hand-off views, 3 h 16 min of it A's detailed routing at twelve
+  threads (1.7 times P18's time per pass), and B's detailed routing, which
+  cannot start before A's final database exists, took 2 h 14 min. The build folder lies under `/var/cache` and
+  `make` resumes at the first stage whose inputs changed, which is how R3 was
+  finished on the same commit in a second session.
 - When the ECO stage does act, its detailed routing is unproven: in a trial on
   P17 with a 15 ps setup and 5 ps hold target it placed 33 cells, the router
   stopped three times on a pin without access point (DRT-1231), and its third
@@ -193,9 +190,9 @@ database, stages of commit ed928a1) and its sign-off run.
   `make -n signoff` starts a real sign-off run.
 
 CI (`bash .ci/run`) passed its 15 steps in 2,201 s on a clean clone of commit
-f8b7e4f, with an empty HOME, on R2's machine and beside R2's first stages; the
-later commits change run records and documents only. Earlier, on commit
-04bcdba, it took 1,502 s.
+f8b7e4f, with an empty HOME, on R2's machine and beside R2's first stages, and
+in 2,685 s on the landing of commit bf119a9; the commits since f8b7e4f change
+run records and documents only. Earlier, on commit 04bcdba, it took 1,502 s.
 
 ## Using the repository
 
