@@ -193,9 +193,12 @@ The fixes of V2 and V6 are not made; their rows say so.
        its tap macro can be legalized into the strip, and its net then crosses the
        macro on M6 (B01 put 38 lane cells back there at global route).
      - moderate
-     - Open. Keep the fence as a region in B's database for every later legalization, and
-       fail B's targets check on a lane cell in the strip.
-     - Not covered yet.
+     - The fence stays in B's database from the clock stage on, so that the legalizations
+       of global routing and the ECO see it too, and B's targets check fails on a lane
+       cell west of the strip's edge (3.834 um).
+     - B's targets check in ``make revb-signoff`` (runs B02 and R3: no lane cell in the
+       strip), and ``make check-strip-fault``, which fails on a copy with one lane cell
+       moved there.
    * - V4
      - The same power sits in 0.88 of the core area with the same straps, so a grid-limited
        drop rises by about 1.13. An A drop above 2.65% would put B over 3%, and the

@@ -271,9 +271,32 @@ was stopped then, because B's detailed routing beside it had left 1 GB of
 memory free. The router works over the whole block in each
 attempt, with about 21 GB, even though only the cut nets lack wires.
 
+A second trial ran in the second session, from 05:31, on the same copy of A's
+routed database, with one more change in the uncommitted copy: the signal nets
+of every cell that abuts a new or resized cell in its row lost their wires too,
+on the guess that a new neighbour had taken the access of such a pin. Repair
+gave the same 33 added and 10 resized cells, and 154 nets were rerouted, 73 of
+them on the 40 cells that abut 31 of the 43 changed cells. ``biased_i[0]`` is not among those neighbours,
+and the first routing attempt stopped on the same scan enable pin, about ten
+minutes into its first pass, as before. So the guess does not explain the
+stop. The second attempt passed it and ended its first pass with 879
+violations after 45 minutes (about 07:17), and its second with 711. Its third
+pass stopped at 40% on ``DRT-1231`` at the scan input pins of two other
+untouched flip-flops, ``g_row[3].u_row_unit.g_tap[2].word[48]`` and
+``g_row[2].u_row_unit.g_tap[5].word[51]``. The stage took those nets' wires
+away and began its third and last attempt, whose first pass stood at 10% with
+679 violations when the trial was stopped at 08:24 for the session's end.
+
+Each attempt's pin access reported no standard cell pin without an access
+point (``#stdCellPinNoAp = 0``). Every stop so far came later, inside a
+routing pass, on a scan enable or scan input pin of an untouched scan
+flip-flop, so the access is lost while the router rips up and reroutes those
+nets, not when the design is read. Each pass over the whole block took 38 to
+45 minutes at six threads and about 27 GB, so the trial cannot reach its end
+within a session beside other runs.
+
 Not run in R3
 -------------
 
-B's detailed routing to its end and everything after it (B's final stage,
-views, sign-off and checks), the release runs of both revisions, a
-``--record`` run, and the end of the ECO trial.
+A ``--record`` run (the record checks of both revisions passed against the
+committed rows, so none was needed), and a routing of the ECO trial to its end.

@@ -141,22 +141,23 @@ repeats with the same counts and slacks, and R2 gave the same figures for A.
   cannot start before A's final database exists, took 2 h 14 min. The build folder lies under `/var/cache` and
   `make` resumes at the first stage whose inputs changed, which is how R3 was
   finished on the same commit in a second session.
-- When the ECO stage does act, its detailed routing is unproven: in a trial on
-  P17 with a 15 ps setup and 5 ps hold target it placed 33 cells, the router
-  stopped three times on a pin without access point (DRT-1231), and its third
-  attempt stood at 674 violations when it was stopped. The same trial on R2's
-  routed database (a copy of `flow/lib/eco.tcl` made to act, four threads)
-  added the same 33 cells, resized 10 and took 81 nets' wires away; its first
-  routing attempt stopped on the scan enable pin of
-  `g_row[0].u_row_unit.u_derotator.biased_i[0]`, whose net the stage then
-  routed again, and the second attempt was still preparing pin access when it
-  was stopped for the session's end. The trial on R3's routed database (six
-  routing threads) stopped on the same pin in its first attempt; its second
-  attempt passed that point and was half through its first pass with 346
-  violations when it was stopped, since B's detailed routing beside it left
-  the machine short of memory. Each attempt prepares pin access for the
-  whole block again (17.5 minutes) and routes over the whole block with about
-  21 GB. Why a pin of an untouched cell loses its access is not found.
+- When the ECO stage does act, its detailed routing is unproven. In trials
+  with the stage made to act (a copy of `flow/lib/eco.tcl`, not committed, with
+  the margins of 15 ps setup and 5 ps hold) on P17's, R2's and R3's routed
+  databases of A, repair added 33 cells and resized 10, and the router's first
+  attempt stopped each time on a pin without access point (DRT-1231), on R2's
+  and R3's on the scan enable pin of
+  `g_row[0].u_row_unit.u_derotator.biased_i[0]`, an untouched flip-flop. The
+  stage then takes that net's wires away and routes again, and the second
+  attempt passes the pin. Rerouting also the nets of every cell that abuts a
+  changed cell did not prevent the stop, and that flip-flop abuts none. In R3's second trial the
+  second attempt stopped in its third pass on the scan input pins of two other
+  untouched flip-flops (711 violations after its second pass), and the third
+  attempt was stopped at the session's end. Pin access finds an access point
+  for every pin each time, so the access is lost while the router reroutes
+  scan nets. Why is not found. Each attempt prepares pin access for the whole
+  block again (about 18 minutes), and each pass over the whole block took 38
+  to 45 minutes at six threads with about 27 GB.
 - Hold at FF inside the block is +1.5 ps on A and +6.0 ps on B. Flat timing at
   the chip can read hold a few picoseconds worse than the block alone.
 - Open review findings of revision B (design review): V2 (bins in front of lane
