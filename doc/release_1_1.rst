@@ -84,12 +84,27 @@ extracted parasitics, at failures anywhere and on the change's own registers to
 the stage's margins, and legalizes with every other cell fixed.
 
 Routing keeps the wires of every net but these: the nets that the change
-touched, the nets of pins on unchanged cells whose access points moved with the
-new placement, and the nets whose kept wire touches a pin inside a worker of the
-router's first three passes that holds none of that pin's access points. The
-router stops on such a pin (DRT-1231), and one of them, the scan enable of
-``g_row[0].u_row_unit.u_derotator.biased_i[0]``, stopped every ECO route of
-release 1.0's databases.
+touched and the nets of pins on unchanged cells whose access points moved with
+the new placement. Their wires are cleared, and they alone are routed, in a
+scratch session that reads the changed placement from DEF and holds every other
+net's wire as special wiring of the same segments, vias and patches
+(``flow/lib/change_route.tcl``). The router treats held wiring as fixed metal:
+it routes the cleared nets around it and never rips up, moves or reroutes a
+held net, so its passes work only where the cleared nets are. The nets with a
+non-default rule (the clock spine's double spacing) stay regular with their
+wires, because the router spaces other wires from special wiring by the default
+rule only; any of them that the router changes is copied back as well. The
+change stage then copies the new wires into the changed database operation by
+operation (``flow/lib/wires.tcl``, tested in CI by ``tests/wires/run.tcl``),
+and each copy must have the routed wire's shapes.
+
+An earlier form of the stage routed the whole changed database, keeping the
+wires that it had. Its passes swept every worker of the block (about 11 minutes
+a pass at twelve threads), and it stopped (DRT-1231) on pins of untouched
+flip-flops whose kept wire lay in a worker that held none of the pin's access
+points, such as the scan enable of
+``g_row[0].u_row_unit.u_derotator.biased_i[0]``. A held wire is never routed,
+so that stop cannot arise.
 
 Checks
 ------

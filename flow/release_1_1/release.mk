@@ -5,6 +5,7 @@ CHANGE_SCRIPT := flow/release_1_1/clipped.tcl
 CHANGE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CHANGE_INPUTS_synth := $(CHANGE_RTL) $(DESIGN_JSON) $(SYNTH_SCRIPTS) $(BLOCK_SETUP)
 CHANGE_INPUTS_change := $(BLOCK_SETUP) $(BLOCK_LAYOUT) $(BLOCK_SDC) $(CHANGE_SCRIPT) flow/lib/change.tcl \
+  flow/lib/change_access.tcl flow/lib/change_route.tcl flow/lib/wires.tcl \
   flow/lib/common.tcl flow/lib/libraries.tcl flow/lib/corners.tcl flow/lib/report.tcl
 CHANGE_INPUTS_final := $(INPUTS_final)
 CHANGE_INPUTS_handoff := $(INPUTS_handoff)
