@@ -336,9 +336,10 @@ write_db $build/change_placed.odb
 if {[info exists ::env(CHANGE_STOP)] && $::env(CHANGE_STOP) eq "placed"} exit
 
 # Pin access is worked out again for the changed placement, in a session of its own. A pin of an unchanged
-# cell whose access points moved still has the base wire that ended on the old point, and the router then finds
-# no access point inside the window that holds that wire (DRT-1231), so such nets are routed again too. Each is
-# listed with the nearest new or resized cell.
+# cell whose access points moved (a new or resized neighbour now blocks the old one) still has the base wire
+# that ended on the old point, and held as fixed metal that wire would stay beside the new neighbour's shapes
+# where the router neither sees nor mends a violation between them, so such nets are routed again too. Each
+# is listed with the nearest new or resized cell.
 set access_file $build/reports/change_access_points.txt
 exec env CHANGE_ACCESS_DB=$build/change_placed.odb CHANGE_ACCESS_FILE=$access_file \
   openroad -exit flow/lib/change_access.tcl > $build/logs/change_access.log 2>@1
