@@ -382,6 +382,56 @@ foreach inst [$block getInsts] {
 write_report $build/reports/change_access.rpt [join [concat \
   [list "[llength $moved_access] pins of unchanged cells with new access points (pin, net, before, after, nearest changed cell, um)"] \
   $moved_access] \n]
+
+# A new or resized cell stands where release 1.0's wires were routed without it. A kept wire on M1 or M2, or a
+# via between M1 and M3, over such a cell or within 0.1 um of its sides can touch its pins or take their
+# access, and held as fixed metal the router can neither move it nor mend the violation. Such nets are routed
+# again too. (Holding them, run R5's second attempt on A stalled at about 650 violations from pass 2 on.)
+source flow/lib/wires.tcl
+set halo [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+set changed_boxes [lmap inst $changed_cells {
+  set box [$inst getBBox]
+  list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}]
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+set over_cells {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $touched} continue
+  set wire_box [[$net getWire] getBBox]
+  set near {}
+  foreach changed $changed_boxes {
+    if {[overlaps [list [$wire_box xMin] [$wire_box yMin] [$wire_box xMax] [$wire_box yMax]] [lrange $changed 1 4]]} { lappend near $changed }
+  }
+  if {![llength $near]} continue
+  set hit {}
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - via_name x y via
+      if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+      set via_box [$via getBBox]
+      set box [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+    } elseif {[lindex $shape 0] in {M1 M2}} {
+      set box [lrange $shape 1 4]
+    } else {
+      continue
+    }
+    foreach changed $near {
+      if {[overlaps $box [lrange $changed 1 4]]} { set hit [lindex $changed 0]; break }
+    }
+    if {$hit ne ""} break
+  }
+  if {$hit eq ""} continue
+  lappend over_cells [list [$net getName] $hit]
+  lappend touched $net
+  odb::dbWire_destroy [$net getWire]
+}
+write_report $build/reports/change_over_cells.rpt [join [concat \
+  [list "[llength $over_cells] nets with a kept M1 or M2 wire or a via from M1 or M2 on or beside a new or resized cell (net, cell)"] \
+  $over_cells] \n]
 global_route -end_incremental -congestion_report_file $build/reports/change_congestion.rpt
 
 # Detailed route of the cleared nets alone, in a scratch session that holds every other wire as fixed metal
@@ -392,7 +442,6 @@ set started [clock seconds]
 exec env CHANGE_ROUTE_DEF=$build/change_route.def CHANGE_ROUTE_DB=$build/change_route.odb \
   openroad -exit flow/lib/change_route.tcl > $build/logs/change_route.log 2>@1
 set route_minutes [expr {([clock seconds] - $started) / 60.0}]
-source flow/lib/wires.tcl
 set scratch [odb::dbDatabase_create]
 odb::read_db $scratch $build/change_route.odb
 set scratch_block [[$scratch getChip] getBlock]
@@ -424,7 +473,8 @@ write_report $build/reports/change_route.rpt [join [list $route_report \
 write_report $build/reports/change_cells.rpt [join [list \
   "cells added $added, resized $resized, moved $moved, removed $removed" \
   "nets rerouted [expr {[llength $touched] + [llength $changed_with_rule]}]: [llength $touched] cleared\
-  ([llength $moved_access] for moved access points), [llength $changed_with_rule] with a non-default rule changed by the router"] \n]
+  ([llength $moved_access] for moved access points, [llength $over_cells] for wires on or beside new or resized\
+  cells), [llength $changed_with_rule] with a non-default rule changed by the router"] \n]
 set_thread_count $threads
 check_antennas -report_file $build/reports/change_antenna.rpt
 require_supplies

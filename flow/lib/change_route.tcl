@@ -164,7 +164,7 @@ puts "change route: kept $kept_cells of [expr {$columns * $rows}] um2 grid cells
 set_thread_count $route_threads
 set started [clock seconds]
 tee -variable routing [list detailed_route -output_drc $build/reports/change_drc.rpt \
-  -droute_end_iter $route_end_iteration -verbose 1]
+  -drc_report_iter_step 1 -droute_end_iter $route_end_iteration -verbose 1]
 set minutes [expr {([clock seconds] - $started) / 60.0}]
 set_thread_count $threads
 set passes [lmap {line count} [regexp -all -inline -line {DRT-0199\]\s+Number of violations = (\d+)} $routing] { set count }]
