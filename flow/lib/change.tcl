@@ -401,14 +401,20 @@ proc overlaps {a b} {
 set over_cells {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $touched} continue
-  set wire_box [[$net getWire] getBBox]
+  set shapes [wire_shapes [$net getWire]]
+  set corners [lmap shape $shapes { expr {[lindex $shape 0] eq "via" ? [list {*}[lrange $shape 2 3] {*}[lrange $shape 2 3]] : [lrange $shape 1 4]} }]
+  # the box of the wire's segments and via points, widened by the halo for the vias' own extent
+  set wire_box [list [expr {[tcl::mathfunc::min {*}[lmap c $corners { lindex $c 0 }]] - $halo}] \
+    [expr {[tcl::mathfunc::min {*}[lmap c $corners { lindex $c 1 }]] - $halo}] \
+    [expr {[tcl::mathfunc::max {*}[lmap c $corners { lindex $c 2 }]] + $halo}] \
+    [expr {[tcl::mathfunc::max {*}[lmap c $corners { lindex $c 3 }]] + $halo}]]
   set near {}
   foreach changed $changed_boxes {
-    if {[overlaps [list [$wire_box xMin] [$wire_box yMin] [$wire_box xMax] [$wire_box yMax]] [lrange $changed 1 4]]} { lappend near $changed }
+    if {[overlaps $wire_box [lrange $changed 1 4]]} { lappend near $changed }
   }
   if {![llength $near]} continue
   set hit {}
-  foreach shape [wire_shapes [$net getWire]] {
+  foreach shape $shapes {
     if {[lindex $shape 0] eq "via"} {
       lassign $shape - via_name x y via
       if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
