@@ -304,13 +304,18 @@ The fixes of V2 and V6 are not made; their rows say so.
      - serious
      - The change stage works pin access out again in a session of its own and
        routes again every net whose pin on an unchanged cell has new access points
-       (two in run R4). The stop itself came from the router's worker grid: a kept
-       scan enable wire lands on the far end of ``biased_i[0]``'s pin, beyond a
-       worker edge of pass 0 from the pin's one access point. The stage routes
-       again every net whose kept wire touches its pin inside a worker of passes 0
-       to 2 that holds none of the pin's access points (919 pins in R4).
+       (two in runs R4 and R5). The stop itself came from the router's worker grid:
+       a kept scan enable wire lands on the far end of ``biased_i[0]``'s pin,
+       beyond a worker edge of pass 0 from the pin's one access point (run R4).
+       Since run R5 the stage routes the cleared nets alone in a scratch session
+       that holds every other wire as fixed special wiring, so kept nets are never
+       routed and their pins are never set up; it also clears the nets whose kept
+       M1 or M2 wire or lower via lies on or beside a new or resized cell, which
+       the router could not mend while held (R5 attempt 2 stalled at about 650
+       violations).
      - Run R4, attempt 4: passes 0 to 5 without a stop (6,501 to 25 violations).
-       Open until the change stage finishes routing A and B.
+       Run R5: no DRT-1231 in any attempt. Open until the change stage finishes
+       routing A and B.
    * - W5
      - The flag's next state adds three gates after the saturation gates, which already
        end the y path of stage 3 to 4.

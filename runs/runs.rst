@@ -18,7 +18,7 @@ on the global routes, and P17's is given at its last stage in its row. B01 is th
 first run of revision B, cut from P14's final database, and its slack is after
 repair on the global routes, like P13's. B02 is cut from P17's final database and its slack
 is sign-off's. P18 repeats P17's detailed routing at twelve threads, and its
-slack is the route stage's, on extracted parasitics. P19 ran three changes of the tree stage from P17's placement, and its slack is after that stage's repair, on placement parasitics. R2 and R3 are the whole ``make signoff`` from a clean clone, and their slack is sign-off's. R2's row is revision A's, and R3 has a row for each revision. R4 rebuilt release 1.0 and ran release 1.1's change stage on A's database; its second row's slack is the change stage's after repair, on release 1.0's extracted parasitics and placement estimates for the new nets. Hold is the worst hold slack at FF.
+slack is the route stage's, on extracted parasitics. P19 ran three changes of the tree stage from P17's placement, and its slack is after that stage's repair, on placement parasitics. R2 and R3 are the whole ``make signoff`` from a clean clone, and their slack is sign-off's. R2's row is revision A's, and R3 has a row for each revision. R4 rebuilt release 1.0 and ran release 1.1's change stage on A's database; its second row's slack is the change stage's after repair, on release 1.0's extracted parasitics and placement estimates for the new nets. R5 rebuilt release 1.0's databases of both revisions (its first row is A's) and ran the change stage on both; its second row is A's, as R4's. Hold is the worst hold slack at FF.
 Area is the standard-cell area with scan flip-flops, taps and macros aside.
 
 .. list-table::
@@ -348,6 +348,30 @@ Area is the standard-cell area with scan flip-flops, taps and macros aside.
      - not run
      - not read
      - :doc:`r4_release_1_1`
+   * - R5
+     - 3da2741, commit 94504a4 (flow 145be8a)
+     - release 1.0's stages of A and B to their databases before fill, equal to R3's
+     - 78,049
+     - 8.8
+     - 0
+     - 0
+     - 1.5
+     - 0
+     - 0 routing
+     - 10,668.1
+     - :doc:`r5_release_1_1`
+   * - R5
+     - release 1.1 (0c4b2b9), change stage of 285bb23 to 14b284d
+     - A's and B's change: cleared nets routed alone among held wiring, in a scratch block cropped to their guides; see the record for each attempt
+     - 78,093
+     - 8.8
+     - 0
+     - 0
+     - 1.5
+     - not run
+     - see record
+     - not read
+     - :doc:`r5_release_1_1`
 
 Releases
 --------
@@ -373,7 +397,7 @@ table, and the verdicts are the sign-off command's in ``make signoff`` and in
      - clock-tree (project check)
    * - 1.1
      - not released
-     - R4 (change stage of A only)
+     - R4 (change stage of A only), R5 (change stage of A and B)
      - not run
      - not run
      - 

@@ -60,7 +60,7 @@ on release 1.0's routed databases of each revision (`doc/release_1_1.rst`):
 `flow/release_1_1/clipped.tcl` adds six scan flip-flops and 35 gates by the
 base netlist's names, and the change stage (`flow/lib/change.tcl`) places,
 stitches, repairs and routes them. What has run of it is in the section
-Release 1.1 below and in `runs/r4_release_1_1.rst`.
+Release 1.1 below and in `runs/r4_release_1_1.rst` and `runs/r5_release_1_1.rst`.
 
 ## Release 1.1
 
@@ -76,22 +76,34 @@ clock leaf and after it in its chain, and 35 gates. The change stage
 (`flow/lib/change.tcl`) then repairs at a margin of zero and on the change's
 own registers to the stage's margins, legalizes with every other cell fixed,
 and routes again only the nets that the change touched, those of pins whose
-access points moved, and those of kept pins that the router's worker grid
-splits from their access points.
+access points moved, and those whose kept M1 or M2 wire or lower via lies on
+or beside a new or resized cell. It routes them in a scratch session that
+holds every other wire as fixed special wiring (`flow/lib/change_route.tcl`)
+and keeps only the part of the block within 6 um of their global routes, then
+copies the new wires back (`flow/lib/wires.tcl`).
 
 Run R4 (`runs/r4_release_1_1.rst`) rebuilt release 1.0 and ran the change on
 A's database. Before routing, the change added 44 cells, resized one and moved
 none, and kept setup at +8.8 ps (SS) and hold at +1.5 ps (FF). The sign-off
-command's `equiv` and `rtl` passed on it at placement. The router's stop at
-`biased_i[0]`'s scan enable comes from a kept scan enable wire that lands on
-the far end of the pin, beyond an edge of the router's first workers from its
-only access point. With those nets routed again (1,029 of the
-block's about 78,000 nets), the ECO route passed the three passes that keep
-the other wires without a stop, for the first time on this block: 6,501,
-1,471 and 1,196 violations in 11.4, 11.2 and 6.9 minutes at twelve threads
-(28 GB), then 56, 26 and 25 in the next three (5.4, 4.2 and about 3 minutes).
-It was still routing when this commit was made, so A's change is not finished,
-B's has not run, and release 1.1 has no sign-off yet.
+command's `equiv` and `rtl` passed on it at placement. R4 routed the whole
+changed database, and the router stopped (DRT-1231) at `biased_i[0]`'s scan
+enable, where a kept wire lands on the far end of the pin beyond an edge of
+the router's first workers from its only access point; with 919 such nets
+cleared it passed, but each pass swept the whole block (about 11 minutes at
+twelve threads).
+
+Run R5 (`runs/r5_release_1_1.rst`), on a replaced machine, rebuilt release
+1.0's databases of both revisions, equal to R3's (A: 28 routing passes to 0,
+setup +8.8 ps, hold +1.5 ps; B: 8 passes to 0, setup +24.9 ps, hold +6.0 ps),
+and routed the change among held wires. Held wires are never routed, so the
+DRT-1231 stop did not recur. The router still visits every worker of its block
+in each pass, which its log shows and which no option of `detailed_route`
+limits, so the scratch block is cropped to the nets' surroundings (a pass over
+110 nets took 23.8 min at four threads on the whole block and 16.7 min on the
+cropped one). Held wires over the new cells kept about 650 violations that the
+router could not mend, so those nets are now cleared too (315 nets to route on
+A, 366 on B). That attempt was routing on both revisions when this commit was
+made, so release 1.1 has no routed database and no sign-off yet.
 
 ## Targets
 
@@ -191,14 +203,18 @@ repeats with the same counts and slacks, and R2 gave the same figures for A.
 
 ## Open items
 
-- Release 1.1 is not built. The change stage's detailed routing of A passed
-  the router's former stop and was converging (25 violations after six passes)
-  but had not finished when this commit was made, B's change has not run, and
-  `make signoff` has not run release 1.1 (run R4, `runs/r4_release_1_1.rst`).
-  Release 1.0 (f828c7a) stays the release. The change stage's router still
-  sweeps the whole block in each pass (about 11 minutes at twelve threads),
-  because its workers cover the whole block even where nothing changed; the
-  router's log shows every worker of each pass.
+- Release 1.1 is not built. Run R5's fourth attempt of the change stage was
+  routing A (315 nets) and B (366 nets) when this commit was made, and `make
+  signoff` has not run release 1.1, so release 1.0 (f828c7a) stays the
+  release. Every pass of the change's router visits every worker of its block:
+  cropped to the region within 6 um of the nets' global routes (64% of A's
+  area in attempt 4), a pass took 7 to 17 minutes at four threads in attempt
+  2. The stage's four routing threads were chosen to run beside another
+  stage's twelve; in `make signoff` A's change runs alone, so more threads
+  would serve there. Attempt 4 left 2,144 (A) and 2,157 (B) violations after
+  pass 0, about 350 of them M1 spacing on each, as in the earlier attempts,
+  although the stage routes nothing on M1; their shapes were not read, and
+  whether routing among held wires converges to none is not shown yet.
 - The requirements ask for an ECO's RTL change as a patch in `eco/` applied to
   a copy, with the frozen RTL kept. Release 1.1 holds its RTL in `rtl/` and
   keeps release 1.0's six changed sources in `flow/release_1_0/` instead
@@ -248,10 +264,11 @@ repeats with the same counts and slacks, and R2 gave the same figures for A.
 - GNU make runs a recipe line that calls `$(MAKE)` even under `make -n`, so
   `make -n signoff` starts a real sign-off run.
 
-CI (`bash .ci/run`) passed its 15 steps in 1,536 s on a clean clone of commit
-73304f4 with an empty HOME, beside run R4's change stage (routing at twelve
-threads). Earlier it took 2,201 s on commit f8b7e4f and 2,685 s on the landing
-of commit bf119a9.
+CI (`bash .ci/run`) passed its 16 steps in 1,529 s on a clean clone of commit
+95584bc with an empty HOME, beside run R5's detailed routing of A's release 1.0
+database at twelve threads. Earlier it took 1,536 s on commit 73304f4 (15
+steps), 2,201 s on commit f8b7e4f and 2,685 s on the landing of commit
+bf119a9.
 
 ## Using the repository
 
@@ -262,7 +279,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: function sign-off, the model's tests, coverage, mutants, the four-state simulation and its deliberate failure, the flow through placement, early sign-off of both revisions, the floorplan check with its two deliberate failures, and the scan shift simulation on the placed database with its broken-chain run |
+| `bash .ci/run` | the test command: function sign-off, the model's tests, coverage, mutants, the four-state simulation and its deliberate failure, the flow through placement, early sign-off of both revisions, the floorplan check with its two deliberate failures, the change stage's wire hold and copy test with its deliberate mismatch, and the scan shift simulation on the placed database with its broken-chain run |
 | `make bench` | the ten testbench runs in Verilator |
 | `make place` | synthesis, floorplan, power grid and global placement |
 | `make cts`, `make groute`, `make route`, `make eco` | clock tree with repair at SS and FF, global routing with repair, detailed routing with extraction, and the ECO on the extracted parasitics (`ROUTE_END_ITERATION` and `ROUTE_THREADS` time-box the detailed router for a trial) |
