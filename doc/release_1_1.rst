@@ -84,27 +84,33 @@ extracted parasitics, at failures anywhere and on the change's own registers to
 the stage's margins, and legalizes with every other cell fixed.
 
 Routing keeps the wires of every net but these: the nets that the change
-touched and the nets of pins on unchanged cells whose access points moved with
-the new placement. Their wires are cleared, and they alone are routed, in a
-scratch session that reads the changed placement from DEF and holds every other
-net's wire as special wiring of the same segments, vias and patches
-(``flow/lib/change_route.tcl``). The router treats held wiring as fixed metal:
-it routes the cleared nets around it and never rips up, moves or reroutes a
-held net, so its passes work only where the cleared nets are. The nets with a
-non-default rule (the clock spine's double spacing) stay regular with their
-wires, because the router spaces other wires from special wiring by the default
-rule only; any of them that the router changes is copied back as well. The
-change stage then copies the new wires into the changed database operation by
-operation (``flow/lib/wires.tcl``, tested in CI by ``tests/wires/run.tcl``),
-and each copy must have the routed wire's shapes.
+touched, the nets of pins on unchanged cells whose access points moved with the
+new placement, the nets with a kept M1 or M2 wire or a via from M1 or M2 on or
+within 0.1 um of a new or resized cell, and the nets of pins that a kept wire
+touches inside one of the router's first workers that holds none of the pin's
+access points. Their wires are cleared, and the router works on the whole
+changed database, keeping the other wires (the block route, the stage's
+default). The last group is the cause of the router's stop on release 1.0's
+databases (DRT-1231): the first three passes cut the block into workers of
+seven global routing cells from offsets of 0, -2 and -5 cells, and a worker
+sets up every pin that a kept wire touches inside it from the pin's access
+points inside it. A kept scan enable wire on the east end of
+``g_row[0].u_row_unit.u_derotator.biased_i[0]``'s pin, beyond a worker edge
+from its one access point, stopped every such route until those nets were
+cleared too. The router's passes visit every worker of the block, and it routes
+a kept net again wherever a worker's violations touch it; the stage reports how
+many kept nets it changed.
 
-An earlier form of the stage routed the whole changed database, keeping the
-wires that it had. Its passes swept every worker of the block (about 11 minutes
-a pass at twelve threads), and it stopped (DRT-1231) on pins of untouched
-flip-flops whose kept wire lay in a worker that held none of the pin's access
-points, such as the scan enable of
-``g_row[0].u_row_unit.u_derotator.biased_i[0]``. A held wire is never routed,
-so that stop cannot arise.
+The stage can instead route the cleared nets alone in a scratch session
+(``CHANGE_ROUTE_MODE=scratch``, ``flow/lib/change_route.tcl``), which reads the
+changed placement from DEF, holds every other net's wire as special wiring of
+the same segments, vias and patches, crops the block to the cleared nets'
+surroundings, and copies the new wires back operation by operation
+(``flow/lib/wires.tcl``, tested in CI by ``tests/wires/run.tcl``). The router
+never moves held metal, and on both revisions the held wires crowded the
+cleared nets' pins: about 2,150 violations after pass 0 for some 340 nets, a
+stall near 650 violations before the nets over new cells were cleared, and no
+route to zero in run R5. So the block route is the default.
 
 Checks
 ------

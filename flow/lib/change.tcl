@@ -438,49 +438,202 @@ foreach net [$block getNets] {
 write_report $build/reports/change_over_cells.rpt [join [concat \
   [list "[llength $over_cells] nets with a kept M1 or M2 wire or a via from M1 or M2 on or beside a new or resized cell (net, cell)"] \
   $over_cells] \n]
+# How the cleared nets are routed: "block" (the default) routes them in this database among the kept wires, which
+# the router may rip up and route again where its workers find violations; "scratch" routes them alone in a
+# scratch session that holds every other wire as fixed metal (flow/lib/change_route.tcl). Run R5 tried the
+# scratch session on both revisions: held metal that the router cannot move crowds the cleared nets' pins
+# (2,144 violations after pass 0 for 315 nets and 13 mm of wire on A, 366 of them M1 spacing, and a stall near
+# 650 before nets on new cells were cleared too), so the block route is the default.
+set route_mode block
+if {[info exists ::env(CHANGE_ROUTE_MODE)] && $::env(CHANGE_ROUTE_MODE) ne ""} { set route_mode $::env(CHANGE_ROUTE_MODE) }
+if {$route_mode ni {block scratch}} { error "CHANGE_ROUTE_MODE is $route_mode, not block or scratch" }
+
+# In the block route, the router's first three passes keep the wires of nets that have them and cut the block
+# into workers of seven global routing cells, from offsets of 0, -2 and -5 cells. A worker sets up every pin
+# that a kept wire touches inside it, from the pin's access points inside it, and stops (DRT-1231) when the pin
+# has none there: a kept wire of the scan enable that lands on the east end of biased_i[0]'s pin, beyond a
+# worker edge from its one access point, stopped every ECO route of release 1.0's databases (run R4). The nets
+# of such pins are routed again too.
+proc path_shapes {net} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      lappend shapes [list [[$shape cget -layer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+
+# a pin's metal shapes in the block, for the rows' two orientations
+proc pin_shapes {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} { error "[$inst getName] is $orient" }
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      if {$orient eq "R0"} {
+        lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      } else {
+        lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + $height - [$box yMax]}] [expr {$x + [$box xMax]}] [expr {$y + $height - [$box yMin]}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+set split_pins {}
+if {$route_mode eq "block"} {
+  set gcell [lindex [[$block getGCellGrid] getGridX] 1]
+  set worker [expr {7 * $gcell}]
+  set shapes_of {}
+  foreach inst [$block getInsts] {
+    if {$inst in $changed_cells || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] ix iy
+    foreach iterm [signal_iterms $inst] {
+      set net [$iterm getNet]
+      if {$net in $touched || [$net getWire] eq "NULL"} continue
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {![dict exists $access_after $pin] || ![llength [dict get $access_after $pin]]} continue
+      set box [$iterm getBBox]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      set split 0
+      foreach offset {0 -2 -5} {
+        set origin [expr {$offset * $gcell}]
+        set columns [list [expr {($x0 - $origin) / $worker}] [expr {($x1 - $origin) / $worker}]]
+        set rows [list [expr {($y0 - $origin) / $worker}] [expr {($y1 - $origin) / $worker}]]
+        if {[lindex $columns 0] == [lindex $columns 1] && [lindex $rows 0] == [lindex $rows 1]} continue
+        set with_access {}
+        foreach point [dict get $access_after $pin] {
+          lassign $point layer px py
+          lappend with_access [list [expr {($ix + $px - $origin) / $worker}] [expr {($iy + $py - $origin) / $worker}]]
+        }
+        if {![dict exists $shapes_of $net]} { dict set shapes_of $net [path_shapes $net] }
+        for {set c [lindex $columns 0]} {$c <= [lindex $columns 1] && !$split} {incr c} {
+          for {set r [lindex $rows 0]} {$r <= [lindex $rows 1] && !$split} {incr r} {
+            if {[list $c $r] in $with_access} continue
+            set wx0 [expr {$origin + $c * $worker}]
+            set wx1 [expr {$origin + ($c + 1) * $worker}]
+            set wy0 [expr {$origin + $r * $worker}]
+            set wy1 [expr {$origin + ($r + 1) * $worker}]
+            # a kept shape of the net on one of the pin's shapes, on its layer, inside this worker
+            foreach pin_shape [pin_shapes $iterm] {
+              lassign $pin_shape layer px0 py0 px1 py1
+              set px0 [expr {max($px0, $wx0)}]
+              set px1 [expr {min($px1, $wx1)}]
+              set py0 [expr {max($py0, $wy0)}]
+              set py1 [expr {min($py1, $wy1)}]
+              if {$px0 >= $px1 || $py0 >= $py1} continue
+              foreach shape [dict get $shapes_of $net] {
+                lassign $shape wire_layer sx0 sy0 sx1 sy1
+                if {$wire_layer eq $layer && $sx0 < $px1 && $px0 < $sx1 && $sy0 < $py1 && $py0 < $sy1} { set split 1; break }
+              }
+              if {$split} break
+            }
+          }
+        }
+        if {$split} {
+          lappend split_pins [list $pin [$net getName] $offset]
+          lappend touched $net
+          odb::dbWire_destroy [$net getWire]
+          break
+        }
+      }
+    }
+  }
+  write_report $build/reports/change_split_pins.rpt [join [concat \
+    [list "[llength $split_pins] pins of kept nets that a kept wire touches in a worker without their access points (pin, net, worker offset in cells)"] \
+    $split_pins] \n]
+}
 global_route -end_incremental -congestion_report_file $build/reports/change_congestion.rpt
 
-# Detailed route of the cleared nets alone, in a scratch session that holds every other wire as fixed metal
-# (flow/lib/change_route.tcl), then their new wires copied into this database. The scratch session also
-# keeps the nets with a non-default rule as regular nets, so any of those that its router changed are copied too.
-write_def $build/change_route.def
-set started [clock seconds]
-exec env CHANGE_ROUTE_DEF=$build/change_route.def CHANGE_ROUTE_DB=$build/change_route.odb \
-  openroad -exit flow/lib/change_route.tcl > $build/logs/change_route.log 2>@1
-set route_minutes [expr {([clock seconds] - $started) / 60.0}]
-set scratch [odb::dbDatabase_create]
-odb::read_db $scratch $build/change_route.odb
-set scratch_block [[$scratch getChip] getBlock]
-foreach net $touched {
-  set routed [$scratch_block findNet [$net getName]]
-  if {$routed eq "NULL" || [$routed getWire] eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "[$net getName] was not routed" }
-    continue
+if {$route_mode eq "block"} {
+  # Detailed route of the cleared nets among the kept wires of this database. Each pass visits every worker of the
+  # block (about 11 min a pass at twelve threads in run R4); the kept nets are routed again only where a
+  # worker's violations touch them, and those are counted below.
+  set kept_shapes {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || $net in $touched || [$net getWire] eq "NULL"} continue
+    dict set kept_shapes [$net getName] [wire_shapes [$net getWire]]
   }
-  copy_wire [$routed getWire] $net
+  foreach {name variable} {ROUTE_END_ITERATION route_end_iteration ROUTE_THREADS route_threads} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { set $variable $::env($name) }
+  }
+  puts "detailed routing: $route_threads threads, at most $route_end_iteration passes"
+  set_thread_count $route_threads
+  set started [clock seconds]
+  tee -variable routing [list detailed_route -output_drc $build/reports/change_drc.rpt \
+    -droute_end_iter $route_end_iteration -verbose 1]
+  set route_minutes [expr {([clock seconds] - $started) / 60.0}]
+  set passes [lmap {line count} [regexp -all -inline -line {DRT-0199\]\s+Number of violations = (\d+)} $routing] { set count }]
+  set times [lmap {line time} [regexp -all -inline -line {DRT-0267\].*elapsed time = (\S+),} $routing] { set time }]
+  if {![llength $passes]} { error "the router's log gives no pass" }
+  unset routing
+  set changed_kept {}
+  dict for {name shapes} $kept_shapes {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [lsort $shapes] ne [lsort [wire_shapes $wire]]} { lappend changed_kept $name }
+  }
+  set changed_with_rule $changed_kept
+  write_report $build/reports/change_route.rpt [join [list \
+    "block route of [llength $touched] cleared nets among the kept wires" \
+    "detailed routing $route_threads threads, [format %.1f $route_minutes] min" \
+    "violations by pass [join $passes { / }]" \
+    "elapsed at each pass end [join $times { / }]" \
+    "kept nets whose wires the router changed: [llength $changed_kept]"] \n]
+} else {
+  # Detailed route of the cleared nets alone, in a scratch session that holds every other wire as fixed metal
+  # (flow/lib/change_route.tcl), then their new wires copied into this database. The scratch session also
+  # keeps the nets with a non-default rule as regular nets, so any of those that its router changed are copied too.
+  write_def $build/change_route.def
+  set started [clock seconds]
+  exec env CHANGE_ROUTE_DEF=$build/change_route.def CHANGE_ROUTE_DB=$build/change_route.odb \
+    openroad -exit flow/lib/change_route.tcl > $build/logs/change_route.log 2>@1
+  set route_minutes [expr {([clock seconds] - $started) / 60.0}]
+  set scratch [odb::dbDatabase_create]
+  odb::read_db $scratch $build/change_route.odb
+  set scratch_block [[$scratch getChip] getBlock]
+  foreach net $touched {
+    set routed [$scratch_block findNet [$net getName]]
+    if {$routed eq "NULL" || [$routed getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "[$net getName] was not routed" }
+      continue
+    }
+    copy_wire [$routed getWire] $net
+  }
+  set changed_with_rule {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || $net in $touched || [$net getWire] eq "NULL"} continue
+    set routed [[$scratch_block findNet [$net getName]] getWire]
+    if {$routed eq "NULL"} { error "[$net getName] lost its wire in the scratch route" }
+    if {[same_shapes $routed [$net getWire]]} continue
+    odb::dbWire_destroy [$net getWire]
+    copy_wire $routed $net
+    lappend changed_with_rule [$net getName]
+  }
+  odb::dbDatabase_destroy $scratch
+  set in [open $build/reports/change_route.rpt]
+  set route_report [read -nonewline $in]
+  close $in
+  write_report $build/reports/change_route.rpt [join [list $route_report \
+    "nets with a non-default rule that the router changed: [llength $changed_with_rule] $changed_with_rule" \
+    "scratch session from DEF to routed database [format %.1f $route_minutes] min"] \n]
 }
-set changed_with_rule {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || $net in $touched || [$net getWire] eq "NULL"} continue
-  set routed [[$scratch_block findNet [$net getName]] getWire]
-  if {$routed eq "NULL"} { error "[$net getName] lost its wire in the scratch route" }
-  if {[same_shapes $routed [$net getWire]]} continue
-  odb::dbWire_destroy [$net getWire]
-  copy_wire $routed $net
-  lappend changed_with_rule [$net getName]
-}
-odb::dbDatabase_destroy $scratch
-set in [open $build/reports/change_route.rpt]
-set route_report [read -nonewline $in]
-close $in
-write_report $build/reports/change_route.rpt [join [list $route_report \
-  "nets with a non-default rule that the router changed: [llength $changed_with_rule] $changed_with_rule" \
-  "scratch session from DEF to routed database [format %.1f $route_minutes] min"] \n]
 write_report $build/reports/change_cells.rpt [join [list \
   "cells added $added, resized $resized, moved $moved, removed $removed" \
   "nets rerouted [expr {[llength $touched] + [llength $changed_with_rule]}]: [llength $touched] cleared\
   ([llength $moved_access] for moved access points, [llength $over_cells] for wires on or beside new or resized\
-  cells), [llength $changed_with_rule] with a non-default rule changed by the router"] \n]
+  cells, [llength $split_pins] for pins split by a worker edge), [llength $changed_with_rule] kept nets changed\
+  by the router ($route_mode route)"] \n]
 set_thread_count $threads
 check_antennas -report_file $build/reports/change_antenna.rpt
 require_supplies
