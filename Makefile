@@ -266,7 +266,7 @@ check-targets-fault: $(CHECKED)/final.odb flow/checks/targets.tcl flow/checks/ta
 	@echo "targets check fails on each planted miss, as it must"
 
 # Every stage from the sources to GDS and the hand-off views, the sign-off command and the project's checks, for
-# release 1.1 of both revisions. A's base stages and change run first and alone. Then A's finish and checks
+# release 1.1 of both revisions. A's base stages, change and the change's ECO stage run first and alone. Then A's finish and checks
 # (signoff-a) run beside B's base stages and change from A's base final database (revb-signoff), so that no two
 # detailed routes meet. It takes hours and stays out of CI. Each part runs even when an earlier one fails, and
 # the last lines give a verdict for each revision that names every failed project check and whether
@@ -275,7 +275,7 @@ check-targets-fault: $(CHECKED)/final.odb flow/checks/targets.tcl flow/checks/ta
 .PHONY: check-clocks check-targets check-clocks-fault check-targets-fault signoff signoff-a
 signoff:
 	@rm -f build/signoff/$(DESIGN).verdict build/signoff/$(DESIGN)_revb.verdict
-	-$(MAKE) change
+	-$(MAKE) change-eco
 	-$(MAKE) -j 2 -k signoff-a revb-signoff
 	@status=0; for name in $(DESIGN) $(DESIGN)_revb; do \
 	  cat build/signoff/$$name.verdict 2>/dev/null || { echo "$$name: stopped before its checks; NOT signed off"; status=1; }; \
