@@ -101,6 +101,24 @@ cleared too. The router's passes visit every worker of the block, and it routes
 a kept net again wherever a worker's violations touch it; the stage reports how
 many kept nets it changed.
 
+The change's ECO stage (``flow/lib/change_eco.tcl``) follows the change stage
+and mends what fails on the change's extracted parasitics, as release 1.0's ECO
+stage does, with every other cell fixed and the clock tree untouched: negative
+setup or hold slack, hold below release 1.0's worst hold at FF of the same
+revision (release 1.1 keeps at least release 1.0's hold: A +1.5 ps, B +6.0 ps), and
+the slew, capacitance and fanout limits. The change stage's repair before
+routing times with release 1.0's parasitics and estimates for the new nets, and
+on both revisions the two short paths into axi_regs' new STATUS bit
+(``clear_mask[3]`` from ``s_axi_wstrb[0]``, ``rdata[3]`` from ``status[3]``)
+came out of routing with negative hold at FF, on B also two scan inputs of the
+row units' command registers below release 1.0's floor, and the core reset's
+net, which now reaches the row units' new gates, broke the slew limit (run R6).
+The ECO stage repairs at a margin of zero, then puts buffers in front of each
+endpoint under the floor until the delay that they add reaches what its
+extracted slack lacks of the flow's 10 ps hold margin, and routes again the
+nets that it touched, in the block route with the router's stops on pins
+without access points (DRT-1231) mended by clearing those nets too.
+
 The stage can instead route the cleared nets alone in a scratch session
 (``CHANGE_ROUTE_MODE=scratch``, ``flow/lib/change_route.tcl``), which reads the
 changed placement from DEF, holds every other net's wire as special wiring of

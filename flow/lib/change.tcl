@@ -80,10 +80,20 @@ proc existing_net {name} {
   return $net
 }
 
+# The net on the inner side of a port's buffer: every port of the base meets one buffer (a port buffer, or the
+# first hold buffer of an input), and logic that the change adds must not hang on the port's own net (the sign-off
+# command's electrical check failed on 11 such ports in run R6).
 proc port_net {name} {
   set port [[ord::get_db_block] findBTerm $name]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "no port $name in the base database" }
-  $port getNet
+  set iterms [[$port getNet] getITerms]
+  if {[llength $iterms] != 1} { error "port $name meets [llength $iterms] pins, not one buffer" }
+  set buffer [[lindex $iterms 0] getInst]
+  if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} { error "port $name meets [$buffer getName] with no buffer between" }
+  set direction [expr {[$port getIoType] eq "INPUT" ? "isOutputSignal" : "isInputSignal"}]
+  set inner [lmap iterm [$buffer getITerms] { if {![$iterm $direction]} continue; $iterm getNet }]
+  if {[llength $inner] != 1 || [lindex $inner 0] eq "NULL"} { error "port $name: its buffer [$buffer getName] has no inner net" }
+  lindex $inner 0
 }
 
 proc pin_net {inst pin} {
@@ -176,6 +186,10 @@ proc insert_or {inst pin name master other} {
   lappend ::change_registers [$iterm getInst]
 }
 
+# Global routing's incremental mode starts before the edits, so that it routes again every net that the edits
+# create or connect. Started after them (run R6), it left 38 new or changed nets without routes, and the sign-off
+# command's parasitics check failed on them.
+global_route -start_incremental
 set change_cells {}
 set change_flops {}
 set change_registers {}
@@ -265,7 +279,6 @@ proc change_pins {registers} {
   return $pins
 }
 
-global_route -start_incremental
 repair_design -max_utilization 70
 repair_timing -setup -setup_margin 0 -max_utilization 70
 repair_timing -hold -hold_margin 0 -max_utilization 70
@@ -578,6 +591,12 @@ if {$route_mode eq "block"} {
   set times [lmap {line time} [regexp -all -inline -line {DRT-0267\].*elapsed time = (\S+),} $routing] { set time }]
   if {![llength $passes]} { error "the router's log gives no pass" }
   unset routing
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted [$net getName] }
+  }
+  if {[llength $unrouted]} { error "[llength $unrouted] nets left without a wire: [lrange $unrouted 0 9]" }
   set changed_kept {}
   dict for {name shapes} $kept_shapes {
     set wire [[$block findNet $name] getWire]

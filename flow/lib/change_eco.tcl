@@ -194,6 +194,12 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 unset routing
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} { error "[llength $unrouted] nets left without a wire: [lrange $unrouted 0 9]" }
 set route_minutes [expr {([clock seconds] - $started) / 60.0}]
 set_thread_count $threads
 write_report $build/reports/change_eco.rpt [join [list \
