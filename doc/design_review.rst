@@ -10,7 +10,7 @@ against the frozen outline. V1 to V8 come from a review of the Revision B
 chapter by a reviewer who had no part in it, and V9 and V10 were found in B's
 run B02. W1 to W7 come from a review of release 1.1's change (the specification,
 the RTL change and the plan of the change on the routed databases) by a reviewer
-who had no part in it.
+who had no part in it, and W8 to W10 were found in the change's run R6.
 The fixes of V2 and V6 are not made; their rows say so.
 
 .. list-table::
@@ -307,15 +307,16 @@ The fixes of V2 and V6 are not made; their rows say so.
        (two in runs R4 and R5). The stop itself came from the router's worker grid:
        a kept scan enable wire lands on the far end of ``biased_i[0]``'s pin,
        beyond a worker edge of pass 0 from the pin's one access point (run R4).
-       Since run R5 the stage routes the cleared nets alone in a scratch session
-       that holds every other wire as fixed special wiring, so kept nets are never
-       routed and their pins are never set up; it also clears the nets whose kept
-       M1 or M2 wire or lower via lies on or beside a new or resized cell, which
-       the router could not mend while held (R5 attempt 2 stalled at about 650
-       violations).
+       Run R5 routed the cleared nets alone in a scratch session that held every
+       other wire as fixed special wiring, which never reached an end (held metal
+       crowded the cleared nets' pins). Since run R6 the stage routes in the
+       changed database among the kept wires again (the block route) and also clears
+       the nets of pins that a kept wire touches inside a first-pass worker without
+       the pin's access points, and the nets whose kept M1 or M2 wire or lower via
+       lies on or beside a new or resized cell.
      - Run R4, attempt 4: passes 0 to 5 without a stop (6,501 to 25 violations).
-       Run R5: no DRT-1231 in any attempt. Open until the change stage finishes
-       routing A and B.
+       Run R6: A's change routed to no violation in 7 passes and B's in 10, and A's
+       change's ECO stage in 7, none with a DRT-1231 stop.
    * - W5
      - The flag's next state adds three gates after the saturation gates, which already
        end the y path of stage 3 to 4.
@@ -339,3 +340,30 @@ The fixes of V2 and V6 are not made; their rows say so.
      - The model's tests hold the boundary and its ties, and mutants inside the change
        are drawn and read.
      - The model's tests and the sign-off command's mutants.
+   * - W8
+     - The change stage started global routing's incremental mode after its edits, so
+       the 38 nets that ``clipped.tcl`` created were never routed globally and had no
+       wires after detailed routing.
+     - serious
+     - Incremental global routing starts before the edits, and the change stage and
+       its ECO stage stop when a net of two or more pins has no wire.
+     - Run R6: the sign-off command's ``routing``, ``lvs`` and ``parasitics`` failed on
+       A's first changed database; the fixed stage's run is in the run record.
+   * - W9
+     - ``clipped.tcl`` connected its gates to the nets of eleven AXI ports, while
+       every port of the base meets one buffer first.
+     - moderate
+     - The change stage takes a port's net on the inner side of its buffer, and stops
+       when a port meets other than one buffer.
+     - Run R6: the sign-off command's ``electrical`` (port buffers) failed on A's first
+       changed database; the fixed stage's run is in the run record.
+   * - W10
+     - The change stage repairs before routing on release 1.0's parasitics and
+       estimates for new nets. After routing, the short paths into axi_regs' new
+       STATUS bit missed hold at FF (-18.4 and -13.0 ps on A), and the core reset's
+       net, which now reaches the row units' new gates, broke the slew limit.
+     - serious
+     - The change's ECO stage mends failures on the change's extracted parasitics,
+       with hold at or above release 1.0's worst hold at FF of the same revision.
+     - Run R6: A's ECO stage on the first change gave setup +8.1 ps at SS and hold
+       +1.7 ps at FF with no electrical violation.

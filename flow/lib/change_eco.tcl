@@ -119,12 +119,49 @@ foreach pin $hold_pins {
     $name [dict get $hold_start $name] $count $added $need]
 }
 
-# legalize with only new and resized cells free to move
-set locked {}
+# A start cell may be resized but never moved (the sign-off command's frozen placement). A resized cell whose new
+# master overlaps another cell where it stands gets its old master back and is kept from repair, and repair runs
+# again, so that it mends those failures by buffering. (In run R6 the legalizer moved a flip-flop that repair had
+# resized, g_row[2]'s g_gate[4] enable, by 4.6 um, and frozen failed.) Then every start cell is fixed while
+# the new cells are legalized.
+proc overlapping {inst} {
+  set box [$inst getBBox]
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst} continue
+    set near [$other getBBox]
+    if {[$near xMin] < [$box xMax] && [$box xMin] < [$near xMax] && [$near yMin] < [$box yMax] && [$box yMin] < [$near yMax]} {
+      return [$other getName]
+    }
+  }
+  return ""
+}
+set restored {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $cells_before $name]} continue
+  lassign [dict get $cells_before $name] master location
+  if {$master eq [[$inst getMaster] getName]} continue
+  if {[$inst getLocation] ne $location} { error "repair moved $name" }
+  set neighbour [overlapping $inst]
+  if {$neighbour eq ""} continue
+  puts "change eco: $name as [[$inst getMaster] getName] overlaps $neighbour; it keeps $master"
+  if {![$inst swapMaster [[ord::get_db] findMaster $master]]} { error "$name cannot take $master again" }
+  set_dont_touch [get_cells $name]
+  lappend restored $name
+}
+if {[llength $restored]} {
+  repair_design -max_utilization 70
+  repair_timing -setup -setup_margin 0 -max_utilization 70
+  repair_timing -hold -hold_margin 0 -max_utilization 70
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName] \
+        && [overlapping $inst] ne ""} { error "$name, resized, overlaps [overlapping $inst]" }
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -206,7 +243,7 @@ write_report $build/reports/change_eco.rpt [join [list \
   "release 1.0's hold at FF: $floor ps" \
   "failures on the change's extracted parasitics: [join $failures {; }]" \
   "hold buffers on failing endpoints [llength $mended]: [lsort -unique $mended]" \
-  "cells added $added, resized $resized, moved $moved, removed $removed" \
+  "cells added $added, resized $resized, moved $moved, removed $removed; resized back for want of room [llength $restored]: $restored" \
   "nets rerouted [llength [lsort -unique $touched]]" \
   "router stops on pins without access (DRT-1231) [llength $stops]: $stops" \
   "violations by pass, each attempt: [join [lmap counts $passes { join $counts { / } }] {; }]" \

@@ -60,7 +60,8 @@ on release 1.0's routed databases of each revision (`doc/release_1_1.rst`):
 `flow/release_1_1/clipped.tcl` adds six scan flip-flops and 35 gates by the
 base netlist's names, and the change stage (`flow/lib/change.tcl`) places,
 stitches, repairs and routes them. What has run of it is in the section
-Release 1.1 below and in `runs/r4_release_1_1.rst` and `runs/r5_release_1_1.rst`.
+Release 1.1 below and in `runs/r4_release_1_1.rst`, `runs/r5_release_1_1.rst`
+and `runs/r6_release_1_1.rst`.
 
 ## Release 1.1
 
@@ -72,38 +73,41 @@ release 1.0's netlist byte for byte. The change script
 `flow/release_1_1/clipped.tcl` takes each row unit's saturation gates from
 release 1.0's netlist by name (`flow/release_1_1/saturation.py` finds them), and
 adds the six scan flip-flops, each beside a named neighbour on an ungated
-clock leaf and after it in its chain, and 35 gates. The change stage
-(`flow/lib/change.tcl`) then repairs at a margin of zero and on the change's
-own registers to the stage's margins, legalizes with every other cell fixed,
-and routes again only the nets that the change touched, those of pins whose
-access points moved, and those whose kept M1 or M2 wire or lower via lies on
-or beside a new or resized cell. It routes them in a scratch session that
-holds every other wire as fixed special wiring (`flow/lib/change_route.tcl`)
-and keeps only the part of the block within 6 um of their global routes, then
-copies the new wires back (`flow/lib/wires.tcl`).
+clock leaf and after it in its chain, and 35 gates. The change
+stage (`flow/lib/change.tcl`) then repairs at a margin of zero and on the
+change's own registers to the stage's margins, legalizes with every other cell
+fixed, and routes again only the nets that the change touched, those of pins
+whose access points moved, those whose kept M1 or M2 wire or lower via lies on
+or beside a new or resized cell, and those of pins that a kept wire touches in
+one of the router's first workers without their access points. It routes them
+in the changed database among the kept wires, which the router may rip up
+where its workers find violations (the block route). The change's ECO stage
+(`flow/lib/change_eco.tcl`) then mends what fails on the change's extracted
+parasitics, with hold held at or above release 1.0's worst hold at FF of the
+same revision, and routes the nets that it touched.
 
 Run R4 (`runs/r4_release_1_1.rst`) rebuilt release 1.0 and ran the change on
-A's database. Before routing, the change added 44 cells, resized one and moved
-none, and kept setup at +8.8 ps (SS) and hold at +1.5 ps (FF). The sign-off
-command's `equiv` and `rtl` passed on it at placement. R4 routed the whole
-changed database, and the router stopped (DRT-1231) at `biased_i[0]`'s scan
-enable, where a kept wire lands on the far end of the pin beyond an edge of
-the router's first workers from its only access point; with 919 such nets
-cleared it passed, but each pass swept the whole block (about 11 minutes at
-twelve threads).
+A's database. The router stopped (DRT-1231) at `biased_i[0]`'s scan enable,
+where a kept wire lands on the far end of the pin beyond an edge of the
+router's first workers from its only access point; with the nets of such pins
+cleared it passed. Run R5 (`runs/r5_release_1_1.rst`), on a replaced machine,
+rebuilt release 1.0's databases of both revisions, equal to R3's, and routed
+the change's nets alone in a scratch session among held wiring, which the
+router cannot move: it reached no end on either revision (about 2,150
+violations after pass 0 for some 340 nets).
 
-Run R5 (`runs/r5_release_1_1.rst`), on a replaced machine, rebuilt release
-1.0's databases of both revisions, equal to R3's (A: 28 routing passes to 0,
-setup +8.8 ps, hold +1.5 ps; B: 8 passes to 0, setup +24.9 ps, hold +6.0 ps),
-and routed the change among held wires. Held wires are never routed, so the
-DRT-1231 stop did not recur. The router still visits every worker of its block
-in each pass, which its log shows and which no option of `detailed_route`
-limits, so the scratch block is cropped to the nets' surroundings (a pass over
-110 nets took 23.8 min at four threads on the whole block and 16.7 min on the
-cropped one). Held wires over the new cells kept about 650 violations that the
-router could not mend, so those nets are now cleared too (315 nets to route on
-A, 366 on B). That attempt was routing on both revisions when this commit was
-made, so release 1.1 has no routed database and no sign-off yet.
+Run R6 (`runs/r6_release_1_1.rst`) returned to the block route. A's change
+routed to no violation in 7 passes (50.2 min at twelve threads) and B's in 10
+(48.6 min), with no DRT-1231 stop; each pass visits every worker of the block,
+so a route of 17 nets in the ECO stage took 34.9 min. On the routed change,
+two short paths into axi_regs' new STATUS bit missed hold at FF (A -18.4 ps
+and -13.0 ps) and the core reset's net broke the slew limit; the new ECO stage
+mended them on A (setup +8.1 ps at SS, hold +1.7 ps at FF). The sign-off
+command then failed A's first changed database on two faults of the change
+stage: 38 new nets had no wires, because global routing's incremental mode
+began after the edits, and 11 ports met the change's gates with no buffer
+between. Both are fixed in the change stage, which was running again when
+this commit was made.
 
 ## Targets
 
