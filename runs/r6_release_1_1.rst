@@ -194,3 +194,47 @@ With the change's logic on the inner side of the port buffers, the two paths
 into the new STATUS bit no longer missed hold after routing: the fixed change
 had no negative hold slack.
 
+
+The sign-off command on A's fixed change
+-----------------------------------------
+
+``make signoff-a`` filled and finished that database, wrote the hand-off views
+and ran the sign-off command on A from 09:25. Verdict: SIGNOFF FAIL
+(28 checks passed; frozen and record failed; antenna, rebuilt, levels and
+faults not applicable):
+
+- ``frozen``: placement 1 change: ``g_row[2].u_row_unit.g_gate[4].u_gate.enable``
+  moved from (315.846, 29.16) R0 to (317.412, 33.75) MX. The ECO stage had
+  resized it (SDFHx1 to SDFHx2) for the slew limit and let the legalizer place
+  it. Pins and outline passed. Fixed in commit 028dbc7 (a resized start cell
+  keeps its place, or its old master where the new one has no room); a run of
+  that stage up to routing on the same change kept the flip-flop as SDFHx1 and
+  passed ``check_placement``. Not yet routed or signed off.
+- ``record``: excepted endpoints 1,024 against release 1.0's recorded 1,012;
+  the change's new registers raise it, and release 1.1's record (``--record``)
+  has not been written.
+- ``parasitics``, ``routing``, ``lvs``, ``electrical`` (port buffers included),
+  ``equiv``, ``rtl``, ``drc``, ``gatesim``, ``clocks``, ``mutants`` and the rest
+  passed.
+
+Sign-off slack of this database, ps (SS / TT / FF), against release 1.0's
+(R3) in brackets:
+
+=============  =======================================  =======================================
+mode           setup                                    hold
+=============  =======================================  =======================================
+func           +8.3 / +204.5 / +279.0                   +18.8 / +10.5 / +1.8
+               (+8.8 / +206.0 / +280.3)                 (+18.2 / +10.5 / +1.5)
+shift          +639.4 / +737.7 / +792.6                 +18.8 / +10.5 / +1.8
+               (+646.4 / +742.3 / +795.6)               (+18.2 / +10.5 / +1.5)
+=============  =======================================  =======================================
+
+Other figures: 4.1501e5 um of wire (release 1.0 412,328 um), 80.9 mW, 1,024
+excepted endpoints. A's project checks in the same ``make signoff-a``: hand-off
+views, four-state simulation, scan shift through all eight chains (chain 7 is
+110 flip-flops long with the change's new ``axi_clk`` register) and its
+deliberate break passed. Its clock check then asked for A's final database,
+whose ECO stage's inputs commit 028dbc7 had changed, and make started the
+fixed ECO stage at 10:00; it was still running when this record was written,
+so the clock, targets and drop checks of this database did not run, and B's
+change from commit 2961e41 has not run.

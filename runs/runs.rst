@@ -372,6 +372,18 @@ Area is the standard-cell area with scan flip-flops, taps and macros aside.
      - see record
      - not read
      - :doc:`r5_release_1_1`
+   * - R6
+     - release 1.1 (0c4b2b9), change and ECO stages of 2961e41
+     - A's fixed change in the block route (7 passes to 0) and the change's ECO stage (6 passes to 0); sign-off: 28 checks pass, frozen and record fail
+     - see record
+     - 8.3
+     - 0
+     - 0
+     - 1.8
+     - not run
+     - 0 routing
+     - not read
+     - :doc:`r6_release_1_1`
 
 Releases
 --------
@@ -397,7 +409,7 @@ table, and the verdicts are the sign-off command's in ``make signoff`` and in
      - clock-tree (project check)
    * - 1.1
      - not released
-     - R4 (change stage of A only), R5 (change stage of A and B)
-     - not run
+     - R4 (change stage of A only), R5 (change stage of A and B), R6 (A's change and its ECO stage, passed by the sign-off command but for frozen and record; B's first change)
+     - SIGNOFF FAIL (frozen, record), 28 checks passed
      - not run
      - 

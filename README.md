@@ -33,7 +33,8 @@ columns.
 
 **Status: release 1.0 (commit f828c7a) is signed off by the sign-off command in
 both revisions; release 1.1 (STATUS.CLIPPED, a change of release 1.0's routed
-databases) is being built and is not released.** The sign-off command gave
+databases) is not signed off and not released (figures of run R6, change and
+ECO stages of commit 2961e41).** The sign-off command gave
 SIGNOFF PASS for `channel_tracker` (29 checks) and `channel_tracker_revb` (30
 checks) in run R3, `make signoff` from a clean clone of f828c7a, and in the
 release run of each (`signoff run --release`), with the record check at 18 of
@@ -51,7 +52,8 @@ skew above the aim costs was not measured.
 |---|---|---|---|---|
 | 1.0 | A, `channel_tracker` | SIGNOFF PASS, 29 checks, 32 min at 8 jobs | SIGNOFF PASS, 69 min 42 s at 3 jobs | f828c7a |
 | 1.0 | B, `channel_tracker_revb` | SIGNOFF PASS, 30 checks, 30 min at 8 jobs | SIGNOFF PASS, 63 min 22 s at 3 jobs | f828c7a |
-| 1.1 | A and B | not run yet | not run yet | not released |
+| 1.1 | A, `channel_tracker` | SIGNOFF FAIL on frozen (one resized cell moved by the change's ECO stage, fixed in 028dbc7 but not rerun) and record (not written), 28 checks passed, run R6 | not run | not released |
+| 1.1 | B, `channel_tracker_revb` | not run: B's fixed change has not run | not run | not released |
 
 Release 1.1 adds STATUS.CLIPPED (bit 3, W1C), set when the equalizer's output
 saturation acts (interface specification, Registers). Its RTL, model, test
@@ -106,8 +108,14 @@ mended them on A (setup +8.1 ps at SS, hold +1.7 ps at FF). The sign-off
 command then failed A's first changed database on two faults of the change
 stage: 38 new nets had no wires, because global routing's incremental mode
 began after the edits, and 11 ports met the change's gates with no buffer
-between. Both are fixed in the change stage, which was running again when
-this commit was made.
+between. Both were fixed in the change stage (commit 2961e41). A's fixed
+change routed to no violation in 7 passes (42.3 min), its ECO stage mended one
+hold endpoint and the reset's slew (20 nets, 6 passes, 31.9 min), and the
+sign-off command passed 28 checks on it, `frozen` placement and `record`
+failing: the ECO stage had resized a flip-flop and let the legalizer move it
+4.6 um (fixed in commit 028dbc7, not yet rerun), and release 1.1's record is
+not written. Its sign-off slack: setup +8.3 ps at SS in func (release 1.0
++8.8), hold +1.8 ps at FF in both modes (release 1.0 +1.5).
 
 ## Targets
 
@@ -207,18 +215,25 @@ repeats with the same counts and slacks, and R2 gave the same figures for A.
 
 ## Open items
 
-- Release 1.1 is not built. Run R5's fourth attempt of the change stage was
-  routing A (315 nets) and B (366 nets) when this commit was made, and `make
-  signoff` has not run release 1.1, so release 1.0 (f828c7a) stays the
-  release. Every pass of the change's router visits every worker of its block:
-  cropped to the region within 6 um of the nets' global routes (64% of A's
-  area in attempt 4), a pass took 7 to 17 minutes at four threads in attempt
-  2. The stage's four routing threads were chosen to run beside another
-  stage's twelve; in `make signoff` A's change runs alone, so more threads
-  would serve there. Attempt 4 left 2,144 (A) and 2,157 (B) violations after
-  pass 0, about 350 of them M1 spacing on each, as in the earlier attempts,
-  although the stage routes nothing on M1; their shapes were not read, and
-  whether routing among held wires converges to none is not shown yet.
+- Release 1.1 is not signed off (run R6). On A, the sign-off command failed
+  `frozen` placement because the change's ECO stage let the legalizer move a
+  flip-flop that it had resized; commit 028dbc7 keeps resized start cells in
+  place, and has run only up to routing. Release 1.1's record (`--record`),
+  the release runs, the hand-off views and pin orders of the final databases,
+  and A's clock, targets and drop checks have not run on a passing database.
+  B's fixed change has not run (its first change routed to no violation in
+  10 passes). Release 1.0 (f828c7a) stays the release. `make signoff` resumes
+  on the same build folder from the change's ECO stage of A.
+- Each pass of the change's router visits every worker of the block, so a
+  route of 20 nets in the ECO stage takes about 32 minutes at twelve threads,
+  and the change stage's route about 45. Routing the cleared nets alone among
+  held wiring (`CHANGE_ROUTE_MODE=scratch`) reached no end in R5; why its pass 0
+  left about 350 M1 spacing violations was not read.
+- The change stage's repair before routing misjudged the routed change: on the
+  first change two short paths into the new STATUS bit missed hold by up to
+  18.4 ps after routing and the core reset's net broke the slew limit. The
+  change's ECO stage mends such failures after routing, at the cost of a
+  second route.
 - The requirements ask for an ECO's RTL change as a patch in `eco/` applied to
   a copy, with the frozen RTL kept. Release 1.1 holds its RTL in `rtl/` and
   keeps release 1.0's six changed sources in `flow/release_1_0/` instead
@@ -268,9 +283,9 @@ repeats with the same counts and slacks, and R2 gave the same figures for A.
 - GNU make runs a recipe line that calls `$(MAKE)` even under `make -n`, so
   `make -n signoff` starts a real sign-off run.
 
-CI (`bash .ci/run`) passed its 16 steps in 1,529 s on a clean clone of commit
-95584bc with an empty HOME, beside run R5's detailed routing of A's release 1.0
-database at twelve threads. Earlier it took 1,536 s on commit 73304f4 (15
+CI (`bash .ci/run`) passed its 16 steps in 1,096 s on a clean clone of commit
+2961e41 with an empty HOME, beside run R6's detailed routing of A's change at
+twelve threads. Earlier it took 1,529 s on commit 95584bc, 1,536 s on commit 73304f4 (15
 steps), 2,201 s on commit f8b7e4f and 2,685 s on the landing of commit
 bf119a9.
 
@@ -288,7 +303,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make place` | synthesis, floorplan, power grid and global placement |
 | `make cts`, `make groute`, `make route`, `make eco` | clock tree with repair at SS and FF, global routing with repair, detailed routing with extraction, and the ECO on the extracted parasitics (`ROUTE_END_ITERATION` and `ROUTE_THREADS` time-box the detailed router for a trial) |
 | `make final`, `make revb-eco`, `make revb-final` | release 1.0 alone: A's fill and final database in `build/channel_tracker/`, and B's stages to its database before fill or its final one in `build/channel_tracker_revb/` (`make gds` and `make handoff HANDOFF_FROM=build/channel_tracker` for A's views) |
-| `make change-synth`, `make change`, `make change-final`, `make revb-change`, `make revb-change-final` | release 1.1: its RTL synthesized alone, and the change of A's and B's release 1.0 databases before fill, then fill and the final databases, in `build/channel_tracker_1_1/` and `build/channel_tracker_revb_1_1/` |
+| `make change-synth`, `make change`, `make change-eco`, `make change-final`, `make revb-change`, `make revb-change-eco`, `make revb-change-final` | release 1.1: its RTL synthesized alone, the change of A's and B's release 1.0 databases before fill, the change's ECO stage on its extracted parasitics, then fill and the final databases, in `build/channel_tracker_1_1/` and `build/channel_tracker_revb_1_1/` |
 | `make gds`, `make handoff` | GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, by default of release 1.1's A in `build/channel_tracker_1_1/handoff/` (`HANDOFF_FROM=` another design folder) |
 | `make pin-orders` | the pin order tables of the north, south and west edges in `doc/pins/` from a final database (`REVISION=b` with B's folder) |
 | `make picture` | the placement and routed layout pictures in `doc/images/` |
