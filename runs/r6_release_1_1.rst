@@ -238,3 +238,13 @@ whose ECO stage's inputs commit 028dbc7 had changed, and make started the
 fixed ECO stage at 10:00; it was still running when this record was written,
 so the clock, targets and drop checks of this database did not run, and B's
 change from commit 2961e41 has not run.
+
+The fixed ECO stage (commit 028dbc7), started by that make at 10:00 on A's
+fixed change, ended at 10:20: 7 cells added, 1 resized, 0 moved, and the
+flip-flop ``g_row[2].u_row_unit.g_gate[4].u_gate.enable`` given its old master
+back for want of room; 16 nets rerouted; violations by pass 658 / 470 / 458 /
+13 / 2 / 0 in 32.8 min at twelve threads, no DRT-1231 stop; on its extraction
+setup +8.3 ps at SS, hold +1.8 ps at FF and +18.8 ps at SS, no slew,
+capacitance or fanout violation. The make then went on to the final database
+and A's clock check, which were unfinished when this record was written; the
+sign-off command has not run on this database.

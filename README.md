@@ -218,7 +218,8 @@ repeats with the same counts and slacks, and R2 gave the same figures for A.
 - Release 1.1 is not signed off (run R6). On A, the sign-off command failed
   `frozen` placement because the change's ECO stage let the legalizer move a
   flip-flop that it had resized; commit 028dbc7 keeps resized start cells in
-  place, and has run only up to routing. Release 1.1's record (`--record`),
+  place; its run on A's change (7 cells added, 1 resized, 0 moved, 16 nets,
+  6 passes to 0, setup +8.3 ps, hold +1.8 ps at FF) has not been signed off. Release 1.1's record (`--record`),
   the release runs, the hand-off views and pin orders of the final databases,
   and A's clock, targets and drop checks have not run on a passing database.
   B's fixed change has not run (its first change routed to no violation in
