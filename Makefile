@@ -269,9 +269,9 @@ check-targets-fault: $(CHECKED)/final.odb flow/checks/targets.tcl flow/checks/ta
 # release 1.1 of both revisions. A's base stages, change and the change's ECO stage run first and alone. Then A's finish and checks
 # (signoff-a) run beside B's base stages and change from A's base final database (revb-signoff), so that no two
 # detailed routes meet. It takes hours and stays out of CI. Each part runs even when an earlier one fails, and
-# the last lines give a verdict for each revision that names every failed project check and whether
-# signoff/pending lists it. make exits with an error only when a revision is not signed off by the sign-off
-# command or fails a project check that is not pending.
+# the last lines give a verdict for each revision that names every failed project check and its failed items.
+# make exits with an error when a revision is not signed off by the sign-off command or fails a project check
+# with an item that is not a row of signoff/pending.
 .PHONY: check-clocks check-targets check-clocks-fault check-targets-fault signoff signoff-a
 signoff:
 	@rm -f build/signoff/$(DESIGN).verdict build/signoff/$(DESIGN)_revb.verdict
@@ -282,9 +282,9 @@ signoff:
 	  grep -q "; signed off by" build/signoff/$$name.verdict 2>/dev/null || status=1; \
 	done; exit $$status
 
-# each check's result goes to a file that flow/checks/verdict.sh reads
+# each check's result goes to a file that flow/checks/verdict.sh reads, with the reports whose items may be pending
 define check_result
-if $(2); then echo "$(1) pass" >> $$results; else echo "$(1) fail" >> $$results; fi
+if $(2); then echo "$(1) pass $(3)" >> $$results; else echo "$(1) fail $(3)" >> $$results; fi
 endef
 
 signoff-a: $(CHANGE_A)/final.gds
@@ -295,7 +295,7 @@ signoff-a: $(CHANGE_A)/final.gds
 	$(call check_result,four-state,tests/fourstate/run.sh); \
 	$(call check_result,scan-shift,tests/scan/run.sh $(CHANGE_A)/final.odb); \
 	$(call check_result,scan-shift-fault,tests/scan/run.sh --deliberate $(CHANGE_A)/final.odb); \
-	$(call check_result,clock-tree,$(MAKE) check-clocks CHECKED=$(CHANGE_A) CLOCKS_DB=$(CHANGE_A)/final.odb CLOCKS_SPEF=$(CHANGE_A)/handoff/$(DESIGN)_%.spef); \
+	$(call check_result,clock-tree,$(MAKE) check-clocks CHECKED=$(CHANGE_A) CLOCKS_DB=$(CHANGE_A)/final.odb CLOCKS_SPEF=$(CHANGE_A)/handoff/$(DESIGN)_%.spef,SS=$(CHANGE_A)/reports/clocks_SS.rpt FF=$(CHANGE_A)/reports/clocks_FF.rpt); \
 	$(call check_result,clocks-fault,$(MAKE) check-clocks-fault); \
 	$(call check_result,targets,$(MAKE) check-targets check-targets-fault CHECKED=$(CHANGE_A)); \
 	$(call check_result,drop,$(MAKE) drop CHECKED=$(CHANGE_A)); \

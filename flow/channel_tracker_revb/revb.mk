@@ -146,7 +146,7 @@ revb-signoff: $(CHANGE_B)/final.gds
 	    openroad -exit flow/checks/clocks.tcl > $(CHANGE_B)/logs/clocks_$$corner.log 2>&1 || clocks=1; \
 	  cat $(CHANGE_B)/reports/clocks_$$corner.rpt 2>/dev/null || clocks=1; \
 	done; \
-	$(call check_result,clock-tree,test $$clocks -eq 0); \
+	$(call check_result,clock-tree,test $$clocks -eq 0,SS=$(CHANGE_B)/reports/clocks_SS.rpt FF=$(CHANGE_B)/reports/clocks_FF.rpt); \
 	rm -f $(CHANGE_B)/reports/targets.rpt; \
 	$(REVB_ENV) BUILD_DIR=$(CHANGE_B) CHECK_DB=$(CHANGE_B)/final.odb openroad -exit flow/checks/targets.tcl > $(CHANGE_B)/logs/targets.log 2>&1; \
 	targets=$$?; cat $(CHANGE_B)/reports/targets.rpt || targets=1; \

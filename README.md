@@ -208,9 +208,15 @@ repeats with the same counts and slacks, and R2 gave the same figures for A.
 - The logic of the change: on A's database at placement, the sign-off
   command's `equiv` against release 1.1's synthesized RTL and `rtl` against
   the RTL passed (run R4).
-- `make signoff` ends with one verdict per revision and exits with an error
-  only for a failure that `signoff/pending` does not list. `runs/runs.rst`
-  keeps a table of releases by commit.
+- `make signoff` ends with one verdict per revision. A failed project check is
+  excused only item by item: every FAIL line of its reports must be a row of
+  `signoff/pending` under its own key (`clock-tree/SS/clk-skew`), so any other
+  failed item, a check without reports, or a report that is missing or whose
+  closing count disagrees with its FAIL lines gives NOT signed off and an
+  error. `tests/verdict/run.sh` (in CI) plants twelve results files, among
+  them the pending skew at SS with `axi_clk`'s insertion or `demap_valid`'s
+  register failing beside it; the verdict before this rule signed off eight
+  of the ten that must fail. `runs/runs.rst` keeps a table of releases by commit.
 - CI as listed below.
 
 ## Open items
@@ -299,7 +305,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: function sign-off, the model's tests, coverage, mutants, the four-state simulation and its deliberate failure, the flow through placement, early sign-off of both revisions, the floorplan check with its two deliberate failures, the change stage's wire hold and copy test with its deliberate mismatch, and the scan shift simulation on the placed database with its broken-chain run |
+| `bash .ci/run` | the test command: function sign-off, the model's tests, coverage, mutants, the four-state simulation and its deliberate failure, the flow through placement, early sign-off of both revisions, the floorplan check with its two deliberate failures, the change stage's wire hold and copy test with its deliberate mismatch, and the scan shift simulation on the placed database with its broken-chain run, and the verdict of `make signoff` on planted results |
 | `make bench` | the ten testbench runs in Verilator |
 | `make place` | synthesis, floorplan, power grid and global placement |
 | `make cts`, `make groute`, `make route`, `make eco` | clock tree with repair at SS and FF, global routing with repair, detailed routing with extraction, and the ECO on the extracted parasitics (`ROUTE_END_ITERATION` and `ROUTE_THREADS` time-box the detailed router for a trial) |
@@ -308,7 +314,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make gds`, `make handoff` | GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, by default of release 1.1's A in `build/channel_tracker_1_1/handoff/` (`HANDOFF_FROM=` another design folder) |
 | `make pin-orders` | the pin order tables of the north, south and west edges in `doc/pins/` from a final database (`REVISION=b` with B's folder) |
 | `make picture` | the placement and routed layout pictures in `doc/images/` |
-| `make signoff` | every stage of release 1.0 and release 1.1's change of both revisions from a clean checkout, then the sign-off command and the project's checks on A (`make signoff-a`) and beside them on B (`make revb-signoff`), hours and not in CI. Its last lines give a verdict per revision that names each failed project check and whether `signoff/pending` lists it, and it exits with an error only for a revision that the sign-off command does not pass or that fails a check not pending |
+| `make signoff` | every stage of release 1.0 and release 1.1's change of both revisions from a clean checkout, then the sign-off command and the project's checks on A (`make signoff-a`) and beside them on B (`make revb-signoff`), hours and not in CI. Its last lines give a verdict per revision that names each failed project check with its failed items, and it exits with an error for a revision that the sign-off command does not pass or that has a failed item not listed in `signoff/pending` |
 | `make revb-place` to `make revb-signoff` | revision B's stages on A's final database, its hand-off views (`make revb-handoff`, in `build/channel_tracker_revb/handoff/`), pin orders (`make revb-pin-orders`), picture (`make revb-picture`) and sign-off |
 | `make check-floorplan`, `make check-clocks`, `make check-targets`, `make scan-shift`, `make drop` | the project's own checks, each with a `-fault` target where it applies |
 | `python3 -m pytest model/tests` | the reference model's tests |
@@ -328,7 +334,7 @@ committed.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the testbench, the simulation models of the macros and the clock-gate cell, and the workload dump for the drop run |
 | `model/` | the bit-exact reference model and its tests |
-| `tests/cases/` | generated test cases and their generator; `tests/fourstate/` the four-state simulation; `tests/scan/` the scan shift simulation |
+| `tests/cases/` | generated test cases and their generator; `tests/fourstate/` the four-state simulation; `tests/scan/` the scan shift simulation; `tests/verdict/` the test of `make signoff`'s verdict |
 | `constraints/` | SDC by mode, and the constraints for the timing views |
 | `flow/lib/` | the Tcl flow by stage; `flow/channel_tracker/` the block's setup, floorplan, grid and clock files; `flow/checks/` the project's layout, clock, target and drop checks and the verdict of `make signoff` |
 | `flow/release_1_0/` | release 1.0's sources of the six modules that release 1.1 changes, and the file list of release 1.0's synthesis |
