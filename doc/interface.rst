@@ -193,9 +193,11 @@ from the guard bit (the first dropped bit), the round bit (the second) and the
 sticky bit (the OR of the rest), as in the floating-point operators dissertation,
 sections 3.3.1.6 and 4.2.1.2.2. The result is ``floor(v / 2^k)`` plus one when
 ``guard and (round or sticky or lsb)``, where ``lsb`` is the lowest kept bit. This
-is written ``rne(v, k)`` below, and holds for negative ``v``. Every rounded result
-is then saturated to its signed range, written ``sat_n`` for ``n`` bits
-(-2^(n-1) to 2^(n-1) - 1), except the taps, which saturate to -32767 to 32767.
+is written ``rne(v, k)`` below, and holds for negative ``v``. The CORDIC's
+internal shifts (Phase estimate, step 4) are the one exception. They floor, and
+the phasor is rounded in step 5. Every rounded result is then saturated to its
+signed range, written ``sat_n`` for ``n`` bits (-2^(n-1) to 2^(n-1) - 1), except
+the taps, which saturate to -32767 to 32767.
 
 Examples, all of which the reference model tests:
 
@@ -360,25 +362,30 @@ Output beat n (0 to D - 1) of a symbol carries the n-th data bin, in index order
 of lane 0 in ``demap_data[39:0]`` and of lane 1 in ``demap_data[79:40]``. Each
 lane's 40 bits hold, from bit 0, X I, X Q, Y I and Y Q, 10 bits each. A
 symbol's D beats are sent in D consecutive cycles with ``demap_valid`` high and
-``demap_sop`` on beat 0. Every processed symbol is sent, training symbols too.
-While ``demap_valid`` is low, ``demap_data`` and ``demap_sop`` are 0.
+``demap_sop`` on beat 0. Output beat n is sampled by the demapper at edge
+F + n + 11, where F is the symbol's first data read (Timing of a symbol). When
+the lanes are idle, beat 0 is thus sampled at edge L + 26 + 192/S. Every
+processed symbol is sent, training symbols too. While ``demap_valid`` is low,
+``demap_data`` and ``demap_sop`` are 0.
 
 Timing of a symbol
 ------------------
 
 The FFT sends a symbol as 192 beats with ``fft_valid`` high, ``fft_sop`` on the
-first and ``fft_training`` read with it. Gaps in ``fft_valid`` are allowed
-anywhere. Beat j of a symbol is the j-th valid beat after and including its
+first and ``fft_training`` read with it. ``fft_sop`` and ``fft_training`` are
+read only with ``fft_valid`` high. Gaps in ``fft_valid`` are allowed anywhere.
+Beat j of a symbol is the j-th valid beat after and including its
 ``fft_sop``.
 
 Symbols alternate between two buffer halves. A symbol is processed once its 192nd
 beat is written and the lanes have finished the previous symbol. A lane then reads
 its pilots in index order, waits a gap of GAP cycles, reads its data bins in
 index order, and waits GUARD cycles before the next symbol's first read, so that
-every tap read follows the previous symbol's write of that index. A symbol
-whose 192nd beat is sampled at edge L while the lanes are idle has its first
-pilots read at edge L + 4. GAP is derived
-from the pipeline depths (the plan gives the value) and sets the turnaround below.
+every tap read follows the previous symbol's write of that index. A symbol whose
+192nd beat is sampled at edge L has its first pilots read at the later of edge
+L + 4 and the twelfth edge after the previous symbol's last data read. GAP is
+derived from the pipeline depths (the plan gives the value) and sets the
+turnaround below.
 A half is free again after its last data read.
 
 At one symbol every 264 cycles, every symbol is processed and output, and
@@ -403,6 +410,10 @@ counted in DROPPED_BEATS and sets STATUS.DROPPED:
 - the beats already written of a symbol that is cut short by a new ``fft_sop``
   before its 192nd beat (a framing error, which also sets STATUS.FRAMING). The new
   symbol is written into the same half.
+
+A beat dropped at edge B is counted and sets its STATUS bits at edge B, so a read
+accepted at B + 1 or later returns them. An overrun or a framing error acts at
+the edge that samples the new ``fft_sop``.
 
 Beats sampled while the core is in reset are dropped and not counted.
 
@@ -533,8 +544,9 @@ reset values, and a core reset leaves them alone. ERROR_POWER, TURNAROUND, STATU
 DROPPED_BEATS and SYMBOLS belong to the core: a core reset clears them, an AXI
 reset leaves them alone, and while the core is in reset they read 0.
 
-ERROR_POWER, TURNAROUND and SYMBOLS change when a processed symbol's last data
-bin has been formed.
+ERROR_POWER, TURNAROUND and SYMBOLS change together at edge X + 13, where X is
+the symbol's last data read, so a read accepted at X + 14 or later returns the
+new values.
 
 STATUS.CLIPPED is set when the equalizer's saturation acts, that is when
 ``rne(u, TAP_WIDTH - 5)`` of either component of u in any of the four row units
@@ -543,8 +555,8 @@ reads counts, pilots and bins of training symbols included. A bin that its lane
 reads at edge R sets the bit at edge R + 5, so a read accepted at edge R + 6 or
 later returns it. The bit reports step 2 alone. The narrowing of the taps
 (step 1) and the tap update (step 6) saturate by design and are not reported,
-and the saturations of steps 3, 5 and 7 cannot act, because the phasor and y are
-bounded.
+and the saturations of steps 3 and 7 and of the error power's e cannot act,
+because the phasor and y are bounded.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
@@ -601,7 +613,9 @@ other's reset between clock edges. The clock must run during reset, and a reset
 pulse must be at least three cycles of its domain's clock long.
 
 When ``rst_n`` is sampled low at edge E, the core registers take their reset
-values at edge E + 2 and hold them while the pin stays low.
+values at edge E + 2 and hold them while the pin stays low. A read accepted at
+edge E + 2 still returns the value before the reset, and later reads return 0
+until the core leaves reset.
 When it is sampled high at edge E, the core leaves reset at edge E + 2 and runs
 the initialization sweep at edges E + 2 to E + 129, which writes the identity
 row into every tap index (1.0 = 16384 on the row unit's own polarization, 0
