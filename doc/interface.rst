@@ -328,7 +328,7 @@ value, into C = (C_I, C_Q), which is exact. The symbol's phasor p has the angle
 of conj(C):
 
 1. If C is zero, p = 1024 + j0.
-2. Normalization: v = (C_I, -C_Q). With m = max(|v_I|, |v_Q|), n is the integer
+2. Normalization: v = (C_I, -C_Q). With m = ``max(|v_I|, |v_Q|)``, n is the integer
    for which 2^12 <= m 2^n < 2^13. X0 and Y0 are v_I and v_Q scaled by 2^n,
    rounded by ``rne`` where n is negative, and saturated to 14 bits.
 3. Quadrant: if X0 >= 0, (X, Y) = (X0, Y0) and (U, V) = (9949, 0). Otherwise, if
