@@ -287,7 +287,7 @@ define check_result
 if $(2); then echo "$(1) pass $(3)" >> $$results; else echo "$(1) fail $(3)" >> $$results; fi
 endef
 
-signoff-a: $(CHANGE_A)/final.gds
+signoff-a: $(CHANGE_A)/final.gds $(CHANGE_A)/synth.v
 	@mkdir -p build/signoff; results=build/signoff/$(DESIGN).results; : > $$results; \
 	$(call check_result,handoff,$(MAKE) handoff HANDOFF_FROM=$(CHANGE_A)); \
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) | tee build/signoff/$(DESIGN).log; \

@@ -130,7 +130,7 @@ signoff/channel_tracker_revb.feeds.toml: $(CHANGE_B)/drop/channel_tracker.feeds.
 # B's whole run: the GDS and hand-off views of its changed database, then the sign-off command and the project's
 # checks, with a verdict as for A
 .PHONY: revb-signoff
-revb-signoff: $(CHANGE_B)/final.gds
+revb-signoff: $(CHANGE_B)/final.gds $(CHANGE_A)/synth.v
 	$(revb_release_only)
 	@mkdir -p build/signoff; results=build/signoff/$(DESIGN)_revb.results; : > $$results; \
 	$(call check_result,handoff,$(MAKE) revb-handoff); \
