@@ -20,7 +20,11 @@ for {set i 0} {$i < $count} {incr i} {
   odb::dbInst_create $block $master spare_buffer_$i
 }
 
-# every low threshold cell swapped to its SLVT twin
+# every low threshold cell swapped to its SLVT twin. A cell that a stage left dont_touch refuses a new master
+# (ODB-0368), so the copy drops the flag first.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]

@@ -158,6 +158,7 @@ if {[llength $restored]} {
     if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName] \
         && [overlapping $inst] ne ""} { error "$name, resized, overlaps [overlapping $inst]" }
   }
+  unset_dont_touch [get_cells $restored]
 }
 set locked {}
 foreach inst [$block getInsts] {
