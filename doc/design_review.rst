@@ -10,7 +10,7 @@ against the frozen outline. V1 to V8 come from a review of the Revision B
 chapter by a reviewer who had no part in it, and V9 and V10 were found in B's
 run B02. W1 to W7 come from a review of release 1.1's change (the specification,
 the RTL change and the plan of the change on the routed databases) by a reviewer
-who had no part in it, and W8 to W10 were found in the change's run R6.
+who had no part in it, W8 to W10 were found in the change's run R6 and W11 in run R7.
 The fixes of V2 and V6 are not made; their rows say so.
 
 .. list-table::
@@ -367,3 +367,13 @@ The fixes of V2 and V6 are not made; their rows say so.
        with hold at or above release 1.0's worst hold at FF of the same revision.
      - Run R6: A's ECO stage on the first change gave setup +8.1 ps at SS and hold
        +1.7 ps at FF with no electrical violation.
+   * - W11
+     - The change's ECO stage gives a resized start cell that overlaps a neighbour
+       its old master back and sets it dont_touch for the repair that follows. The
+       flag stayed in the database, and the targets check's fault plant, which
+       swaps masters, stopped on it (ODB-0368, run R7).
+     - minor
+     - The stage unsets the flag after its repair, and the plant clears any flag on
+       its copy before planting.
+     - The plant's fix: run by hand on R7's final database, all five planted misses
+       fail. The stage's fix has not run.

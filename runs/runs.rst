@@ -18,7 +18,7 @@ on the global routes, and P17's is given at its last stage in its row. B01 is th
 first run of revision B, cut from P14's final database, and its slack is after
 repair on the global routes, like P13's. B02 is cut from P17's final database and its slack
 is sign-off's. P18 repeats P17's detailed routing at twelve threads, and its
-slack is the route stage's, on extracted parasitics. P19 ran three changes of the tree stage from P17's placement, and its slack is after that stage's repair, on placement parasitics. R2 and R3 are the whole ``make signoff`` from a clean clone, and their slack is sign-off's. R2's row is revision A's, and R3 has a row for each revision. R4 rebuilt release 1.0 and ran release 1.1's change stage on A's database; its second row's slack is the change stage's after repair, on release 1.0's extracted parasitics and placement estimates for the new nets. R5 rebuilt release 1.0's databases of both revisions (its first row is A's) and ran the change stage on both; its second row is A's, as R4's. R6 ran the change in the block route and the change's ECO stage; its row is A's fixed change after the ECO stage, with the flow's slack on that stage's extracted parasitics. Hold is the worst hold slack at FF.
+slack is the route stage's, on extracted parasitics. P19 ran three changes of the tree stage from P17's placement, and its slack is after that stage's repair, on placement parasitics. R2 and R3 are the whole ``make signoff`` from a clean clone, and their slack is sign-off's. R2's row is revision A's, and R3 has a row for each revision. R4 rebuilt release 1.0 and ran release 1.1's change stage on A's database; its second row's slack is the change stage's after repair, on release 1.0's extracted parasitics and placement estimates for the new nets. R5 rebuilt release 1.0's databases of both revisions (its first row is A's) and ran the change stage on both; its second row is A's, as R4's. R6 ran the change in the block route and the change's ECO stage; its row is A's fixed change after the ECO stage, with the flow's slack on that stage's extracted parasitics. R7's row is the same stages of A again, with sign-off's slack. Hold is the worst hold slack at FF.
 Area is the standard-cell area with scan flip-flops, taps and macros aside.
 
 .. list-table::
@@ -384,6 +384,18 @@ Area is the standard-cell area with scan flip-flops, taps and macros aside.
      - 0 routing
      - not read
      - :doc:`r6_release_1_1`
+   * - R7
+     - release 1.1 (0c4b2b9), change and ECO stages of 028dbc7, checks of ebd0a23
+     - release 1.0's A again (as R3), A's change and its ECO stage again (as R6), make signoff-a: the sign-off command fails record only, then record written; B's base route killed
+     - see record
+     - 8.3
+     - 0
+     - 0
+     - 1.8
+     - not run
+     - 0 routing, 0 DRC
+     - 10,675.5
+     - :doc:`r7_release_1_1`
 
 Releases
 --------
@@ -409,7 +421,7 @@ table, and the verdicts are the sign-off command's in ``make signoff`` and in
      - clock-tree (project check)
    * - 1.1
      - not released
-     - R4 (change stage of A only), R5 (change stage of A and B), R6 (A's change and its ECO stage, passed by the sign-off command but for frozen and record; B's first change)
-     - SIGNOFF FAIL (frozen, record), 28 checks passed
+     - R4 (change stage of A only), R5 (change stage of A and B), R6 (A's change and its ECO stage, passed by the sign-off command but for frozen and record; B's first change), R7 (A again, record written)
+     - R7: SIGNOFF FAIL on record alone (29 checks passed) before the record was written; with it written, SIGNOFF PASS with record not compared
      - not run
      - 

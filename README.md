@@ -33,8 +33,8 @@ columns.
 
 **Status: release 1.0 (commit f828c7a) is signed off by the sign-off command in
 both revisions; release 1.1 (STATUS.CLIPPED, a change of release 1.0's routed
-databases) is not signed off and not released (figures of run R6, change and
-ECO stages of commit 2961e41).** The sign-off command gave
+databases) is not signed off and not released (figures of run R7, change and
+ECO stages of commit 028dbc7, checks of commit ebd0a23).** The sign-off command gave
 SIGNOFF PASS for `channel_tracker` (29 checks) and `channel_tracker_revb` (30
 checks) in run R3, `make signoff` from a clean clone of f828c7a, and in the
 release run of each (`signoff run --release`), with the record check at 18 of
@@ -52,7 +52,7 @@ skew above the aim costs was not measured.
 |---|---|---|---|---|
 | 1.0 | A, `channel_tracker` | SIGNOFF PASS, 29 checks, 32 min at 8 jobs | SIGNOFF PASS, 69 min 42 s at 3 jobs | f828c7a |
 | 1.0 | B, `channel_tracker_revb` | SIGNOFF PASS, 30 checks, 30 min at 8 jobs | SIGNOFF PASS, 63 min 22 s at 3 jobs | f828c7a |
-| 1.1 | A, `channel_tracker` | SIGNOFF FAIL on frozen (one resized cell moved by the change's ECO stage, fixed in 028dbc7 but not rerun) and record (not written), 28 checks passed, run R6 | not run | not released |
+| 1.1 | A, `channel_tracker` | SIGNOFF FAIL on record alone (29 checks passed) before release 1.1's record was written, run R7; the project's targets check failed on its fault plant (fixed in eae70f3, passed by hand) | not run | not released |
 | 1.1 | B, `channel_tracker_revb` | not run: B's fixed change has not run | not run | not released |
 
 Release 1.1 adds STATUS.CLIPPED (bit 3, W1C), set when the equalizer's output
@@ -116,6 +116,20 @@ failing: the ECO stage had resized a flip-flop and let the legalizer move it
 4.6 um (fixed in commit 028dbc7, not yet rerun), and release 1.1's record is
 not written. Its sign-off slack: setup +8.3 ps at SS in func (release 1.0
 +8.8), hold +1.8 ps at FF in both modes (release 1.0 +1.5).
+
+Run R7 (`runs/r7_release_1_1.rst`), on another replaced machine, built
+release 1.0's A again (equal to R3's) and A's change and its ECO stage again
+with R6's counts, the resized flip-flop now keeping its place. In `make
+signoff-a` the sign-off command passed 29 checks, `frozen` included, and
+failed only `record` (excepted endpoints 1,024 against 1,012, the six new
+reset flip-flops in two modes); `signoff run --record` then wrote release
+1.1's figures of A. The verdict named the pending clock skew at SS (42.2 ps
+with the SRAM clock pins) and one failure not pending, the targets check's
+fault plant, which stopped on a dont_touch flag that the ECO stage leaves on
+the flip-flop that it gives its old master back (the plant is fixed and passed
+by hand; the ECO stage's fix in eae70f3 has not run). B's base route was
+killed by the out-of-memory killer beside the record run, so B's release 1.1
+did not run.
 
 ## Targets
 
@@ -208,7 +222,9 @@ repeats with the same counts and slacks, and R2 gave the same figures for A.
 - The logic of the change: on A's database at placement, the sign-off
   command's `equiv` against release 1.1's synthesized RTL and `rtl` against
   the RTL passed (run R4).
-- `make signoff` ends with one verdict per revision. A failed project check is
+- `make signoff` ends with one verdict per revision (on run R7's A: the clock
+  check's only failed item, `clock-tree (SS/clk-skew-with-SRAMs)`, pending,
+  and the targets check not pending). A failed project check is
   excused only item by item: every FAIL line of its reports must be a row of
   `signoff/pending` under its own key (`clock-tree/SS/clk-skew`), so any other
   failed item, a check without reports, or a report that is missing or whose
@@ -221,16 +237,14 @@ repeats with the same counts and slacks, and R2 gave the same figures for A.
 
 ## Open items
 
-- Release 1.1 is not signed off (run R6). On A, the sign-off command failed
-  `frozen` placement because the change's ECO stage let the legalizer move a
-  flip-flop that it had resized; commit 028dbc7 keeps resized start cells in
-  place; its run on A's change (7 cells added, 1 resized, 0 moved, 16 nets,
-  6 passes to 0, setup +8.3 ps, hold +1.8 ps at FF) has not been signed off. Release 1.1's record (`--record`),
-  the release runs, the hand-off views and pin orders of the final databases,
-  and A's clock, targets and drop checks have not run on a passing database.
-  B's fixed change has not run (its first change routed to no violation in
-  10 passes). Release 1.0 (f828c7a) stays the release. `make signoff` resumes
-  on the same build folder from the change's ECO stage of A.
+- Release 1.1 is not signed off (run R7). On A, the sign-off command failed
+  only `record` before release 1.1's record was written, and the targets
+  check's fault plant stopped on the dont_touch flag that the change's ECO
+  stage leaves in the database; the stage's fix (commit eae70f3) has not run,
+  so A's ECO stage, finish and sign-off must run again. The release runs, the
+  hand-off views and pin orders of release 1.1 have not run. B's fixed change
+  has not run (its first change routed to no violation in 10 passes in R6),
+  and B's base route was lost in R7. Release 1.0 (f828c7a) stays the release.
 - Each pass of the change's router visits every worker of the block, so a
   route of 20 nets in the ECO stage takes about 32 minutes at twelve threads,
   and the change stage's route about 45. Routing the cleared nets alone among
@@ -290,9 +304,9 @@ repeats with the same counts and slacks, and R2 gave the same figures for A.
 - GNU make runs a recipe line that calls `$(MAKE)` even under `make -n`, so
   `make -n signoff` starts a real sign-off run.
 
-CI (`bash .ci/run`) passed its 16 steps in 1,096 s on a clean clone of commit
-2961e41 with an empty HOME, beside run R6's detailed routing of A's change at
-twelve threads. Earlier it took 1,529 s on commit 95584bc, 1,536 s on commit 73304f4 (15
+CI (`bash .ci/run`) passed its 17 steps in 1,366 s on a clean clone of commit
+d6f0b3c with an empty HOME, beside run R7's detailed routing of A's base at
+twelve threads. Earlier it took 1,096 s on commit 2961e41 (16 steps), 1,529 s on commit 95584bc, 1,536 s on commit 73304f4 (15
 steps), 2,201 s on commit f8b7e4f and 2,685 s on the landing of commit
 bf119a9.
 
