@@ -54,8 +54,20 @@ fault of the clock check passed.
 
 ``signoff run --record`` (about 21:42 to 21:56) wrote A's figures of release 1.1
 into ``runs/signoff.csv`` (SIGNOFF PASS, 29 checks, record not compared). A
-plain sign-off run after it was started at 22:24; its verdict is in the
-release table if it ended before the landing.
+plain sign-off run after it (22:24 to 22:40, ``--out
+build/signoff/channel_tracker_r7``)::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS channel_tracker: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The verdict, run again on make signoff-a's results with that sign-off line and
+the targets check as rerun by hand (targets and its fault plant passing)::
+
+  channel_tracker: sign-off command SIGNOFF PASS; project checks 7 passed, failed and pending:
+  clock-tree (SS/clk-skew-with-SRAMs); signed off by the sign-off command, with its pending project checks listed
+
+This is not a ``make signoff`` result: the database still carries the
+dont_touch flag, and the ECO stage's fix must run before release 1.1 of A.
 
 Mistakes
 --------

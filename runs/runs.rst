@@ -422,6 +422,6 @@ table, and the verdicts are the sign-off command's in ``make signoff`` and in
    * - 1.1
      - not released
      - R4 (change stage of A only), R5 (change stage of A and B), R6 (A's change and its ECO stage, passed by the sign-off command but for frozen and record; B's first change), R7 (A again, record written)
-     - R7: SIGNOFF FAIL on record alone (29 checks passed) before the record was written; with it written, SIGNOFF PASS with record not compared
+     - R7: SIGNOFF FAIL on record alone (29 checks passed) before the record was written; after it, SIGNOFF PASS, 30 checks (not make signoff; the ECO stage's fix of eae70f3 has not run)
      - not run
      - 

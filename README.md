@@ -52,7 +52,7 @@ skew above the aim costs was not measured.
 |---|---|---|---|---|
 | 1.0 | A, `channel_tracker` | SIGNOFF PASS, 29 checks, 32 min at 8 jobs | SIGNOFF PASS, 69 min 42 s at 3 jobs | f828c7a |
 | 1.0 | B, `channel_tracker_revb` | SIGNOFF PASS, 30 checks, 30 min at 8 jobs | SIGNOFF PASS, 63 min 22 s at 3 jobs | f828c7a |
-| 1.1 | A, `channel_tracker` | SIGNOFF FAIL on record alone (29 checks passed) before release 1.1's record was written, run R7; the project's targets check failed on its fault plant (fixed in eae70f3, passed by hand) | not run | not released |
+| 1.1 | A, `channel_tracker` | run R7: SIGNOFF FAIL on record alone (29 checks passed) before release 1.1's record was written; after `--record`, a plain run gave SIGNOFF PASS, 30 checks, record 18 of 18. The project's targets check failed on its fault plant (fixed in eae70f3, passed by hand) | not run | not released |
 | 1.1 | B, `channel_tracker_revb` | not run: B's fixed change has not run | not run | not released |
 
 Release 1.1 adds STATUS.CLIPPED (bit 3, W1C), set when the equalizer's output
@@ -123,7 +123,7 @@ with R6's counts, the resized flip-flop now keeping its place. In `make
 signoff-a` the sign-off command passed 29 checks, `frozen` included, and
 failed only `record` (excepted endpoints 1,024 against 1,012, the six new
 reset flip-flops in two modes); `signoff run --record` then wrote release
-1.1's figures of A. The verdict named the pending clock skew at SS (42.2 ps
+1.1's figures of A, and a plain run after it gave SIGNOFF PASS with 30 checks. The verdict named the pending clock skew at SS (42.2 ps
 with the SRAM clock pins) and one failure not pending, the targets check's
 fault plant, which stopped on a dont_touch flag that the ECO stage leaves on
 the flip-flop that it gives its old master back (the plant is fixed and passed
@@ -224,7 +224,9 @@ repeats with the same counts and slacks, and R2 gave the same figures for A.
   the RTL passed (run R4).
 - `make signoff` ends with one verdict per revision (on run R7's A: the clock
   check's only failed item, `clock-tree (SS/clk-skew-with-SRAMs)`, pending,
-  and the targets check not pending). A failed project check is
+  and the targets check not pending; run again with the later SIGNOFF PASS
+  and the targets check as rerun by hand, it signs A off with that pending
+  item listed). A failed project check is
   excused only item by item: every FAIL line of its reports must be a row of
   `signoff/pending` under its own key (`clock-tree/SS/clk-skew`), so any other
   failed item, a check without reports, or a report that is missing or whose
